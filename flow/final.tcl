@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/libraries.tcl
+source flow/port_buffers.tcl
 read_db $::env(FLOW_DIR)/5_3_eco.odb
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
@@ -13,6 +14,7 @@ set_propagated_clock [all_clocks]
 filler_placement -prefix FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+check_port_buffers
 
 write_db $::env(FLOW_DIR)/6_final.odb
 write_def $::env(FLOW_DIR)/6_final.def

@@ -34,7 +34,7 @@ endef
 
 # stage NAME, SCRIPT, INPUTS: one openroad session that writes NAME.odb
 define stage
-$(call stamp,$(1),$(2) $(3) flow/libraries.tcl flow/rc.tcl $(FLOW_SDC),$(FLOW_VARS))
+$(call stamp,$(1),$(2) $(3) flow/libraries.tcl flow/rc.tcl flow/port_buffers.tcl $(FLOW_SDC),$(FLOW_VARS))
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
 	$(OPENROAD) -log $(FLOW_DIR)/logs/$(1).log $(2)
 endef

@@ -1,0 +1,51 @@
+# ==============================================================================
+# port_buffers.tcl: the port buffers of every signal port, held and checked
+# ==============================================================================
+# A signal port is buffered when its net has one load, a buffer. The clock
+# ports are not buffered, an unread input has no load, and a constant output
+# is driven by its tie cell. Each proc stops the stage on a port that is
+# neither.
+
+proc port_buffer_nets {} {
+  set nets {}
+  set unbuffered {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0 || [$bterm getName] in {clk aclk}} { continue }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[string match sg13g2_tie* [$master getName]]} { continue }
+    if {[llength $iterms] == 1 && [string match sg13g2_buf_* [$master getName]]} {
+      lappend nets $net
+    } else {
+      lappend unbuffered [$bterm getName]
+    }
+  }
+  if {[llength $unbuffered] > 0} {
+    error "ports without a port buffer: $unbuffered"
+  }
+  return $nets
+}
+
+# Holding the buffer itself would stop repair_design from buffering the
+# internal net that it loads (RSZ-3006), so the port net is held.
+proc hold_port_buffers {} {
+  set nets [port_buffer_nets]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  puts "PORTBUFFERS held [llength $nets]"
+}
+
+proc check_port_buffers {} {
+  set nets [port_buffer_nets]
+  set free 0
+  foreach net $nets {
+    if {![$net isDoNotTouch]} { incr free }
+  }
+  puts "PORTBUFFERS buffered [llength $nets] not held $free"
+  if {$free > 0} {
+    error "$free port nets are not held"
+  }
+}
