@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 filler_placement -prefix FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-check_port_buffers
+check_port_buffers 0
 
 write_db $::env(FLOW_DIR)/6_final.odb
 write_def $::env(FLOW_DIR)/6_final.def

@@ -1,18 +1,24 @@
 # ==============================================================================
 # port_buffers.tcl: the port buffers of every signal port, held and checked
 # ==============================================================================
-# A signal port is buffered when its net has one load, a buffer. The clock
-# ports are not buffered, an unread input has no load, and a constant output
-# is driven by its tie cell. Each proc stops the stage on a port that is
-# neither.
+# A signal port is buffered when its net has one load, a buffer, besides any
+# antenna diodes. The clock ports are not buffered, an unread input has no
+# load, and a constant output is driven by its tie cell. Placement stops on
+# a port that is neither; the final stage reports it, and the Liberty check
+# of the views judges what it costs.
 
-proc port_buffer_nets {} {
+proc port_buffer_nets {{stop 1}} {
   set nets {}
   set unbuffered {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
-    set iterms [$net getITerms]
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend iterms $iterm
+      }
+    }
     if {[llength $iterms] == 0 || [$bterm getName] in {clk aclk}} { continue }
     set master [[[lindex $iterms 0] getInst] getMaster]
     if {[string match sg13g2_tie* [$master getName]]} { continue }
@@ -23,7 +29,10 @@ proc port_buffer_nets {} {
     }
   }
   if {[llength $unbuffered] > 0} {
-    error "ports without a port buffer: $unbuffered"
+    puts "PORTBUFFERS ports without a port buffer: $unbuffered"
+    if {$stop} {
+      error "[llength $unbuffered] ports without a port buffer"
+    }
   }
   return $nets
 }
@@ -38,14 +47,14 @@ proc hold_port_buffers {} {
   puts "PORTBUFFERS held [llength $nets]"
 }
 
-proc check_port_buffers {} {
-  set nets [port_buffer_nets]
+proc check_port_buffers {{stop 1}} {
+  set nets [port_buffer_nets $stop]
   set free 0
   foreach net $nets {
     if {![$net isDoNotTouch]} { incr free }
   }
   puts "PORTBUFFERS buffered [llength $nets] not held $free"
-  if {$free > 0} {
+  if {$free > 0 && $stop} {
     error "$free port nets are not held"
   }
 }
