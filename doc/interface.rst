@@ -11,8 +11,10 @@ ofdm_evm interface datasheet
 1 Ports
 =======
 
-The ports are listed below by interface, with the edge of the macro on
-which each pin is placed.
+ofdm_evm takes FFT bins on an AXI4-Stream slave and sends one record per
+data symbol on an AXI4-Stream master, both on clk. The host controls it
+over an AXI4-Lite slave on aclk. The ports are listed below by
+interface, with the edge of the macro on which each pin is placed.
 
 ==============  ===  ====  =====  =====  ===============================
 Port            Dir  Bits  Clock  Edge   Use
@@ -102,7 +104,7 @@ Offset  Name        Access  Reset       Fields
 0x04    CONTROL     RW      0           [0] ARM, [2:1] REF_LOG2 (N = 1, 2 or 4, and 3 acts as 2)
 0x08    STATUS      RO/W1C  0           section 2.4
 0x0C    IRQ_ENABLE  RW      0           one enable per STATUS bit [6:0]
-0x10    COMMAND     WO      0           [0] CLEAR: clear all histograms
+0x10    COMMAND     WO      0           [0] CLEAR, clears all histograms
 0x14    PILOTS      RW      0           [4:0] pilot count P, 0 to 16 (values above 16 act as 16)
 0x18    MODULATION  RW      0           [2:0] class 0, [6:4] class 1
 0x1C    CLASS1      RW      0x3FF       [9:0] first, [25:16] last subcarrier of class 1 (empty when first > last)
@@ -132,9 +134,9 @@ Bit  Name          Set when
 4    COEF_DONE     the coefficient pass of a burst has finished
 5    CLEAR_DONE    a histogram clear has finished
 6    READY         the post-reset histogram clear has finished
-8    CORE_READY    RO, not W1C: core out of reset and clear finished
-9    BURST         RO, not W1C: a burst is open
-10   CLEARING      RO, not W1C: a host clear is pending or running
+8    CORE_READY    core out of reset and clear finished (RO, not W1C)
+9    BURST         a burst is open (RO, not W1C)
+10   CLEARING      a host clear is pending or running (RO, not W1C)
 ===  ============  ===========================================================
 
 3 Behaviour at conflicts

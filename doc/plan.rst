@@ -300,10 +300,10 @@ i = 0 .. 11: 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5.
 Vectoring, with 22-bit signed x and y:
 
 1. If A = (0, 0), theta = 0.
-2. If A_I < 0: x = -A_I, y = -A_Q, theta = 32768. Otherwise x = A_I,
-   y = A_Q, theta = 0.
-3. For i = 0 .. 11: if y >= 0, then x, y = x + (y >> i), y - (x >> i) and
-   theta = theta + T[i]; otherwise x, y = x - (y >> i), y + (x >> i) and
+2. If A_I < 0, then x = -A_I, y = -A_Q and theta = 32768. Otherwise
+   x = A_I, y = A_Q and theta = 0.
+3. For i = 0 .. 11, if y >= 0, then x, y = x + (y >> i), y - (x >> i) and
+   theta = theta + T[i]. Otherwise x, y = x - (y >> i), y + (x >> i) and
    theta = theta - T[i]. theta is taken modulo 2^16.
 
 Rotation gives the phasor of phi, with 16-bit signed x, y and z:
@@ -312,8 +312,8 @@ Rotation gives the phasor of phi, with 16-bit signed x, y and z:
    half-turn flag h is set and z = z - 32768 (wrapping in 16 bits).
 2. x = 2487, y = 0. 2487 is round(4096 K) with K the gain of 12
    iterations, 0.6072529.
-3. For i = 0 .. 11: if z >= 0, then x, y = x - (y >> i), y + (x >> i) and
-   z = z - T[i]; otherwise x, y = x + (y >> i), y - (x >> i) and
+3. For i = 0 .. 11, if z >= 0, then x, y = x - (y >> i), y + (x >> i) and
+   z = z - T[i]. Otherwise x, y = x + (y >> i), y - (x >> i) and
    z = z + T[i].
 4. c = x, s = y, negated both when h is set, and saturated to 14 bits.
 
@@ -429,9 +429,11 @@ raster, the class) with those two writes and takes the newest matching
 value: the write at i+1 first, then the write at i, then the SRAM word.
 The macro defines no result for a read and a write of one word at one
 edge, so a read that would meet the write landing at that edge is not
-issued, and forwarding supplies its value. The loop from the registered
-word through the forwarding select, half-word select and saturating
-increment to the write data closes in one cycle from registers only.
+issued, and forwarding supplies its value.
+
+The loop from the registered word through the forwarding select,
+half-word select and saturating increment to the write data closes in
+one cycle from registers only.
 
 The two-port wrapper asserts that port A never reads the word that port
 B writes at the same edge.
@@ -477,9 +479,9 @@ tied to scan_en.
 4.6 Size and lane count
 -----------------------
 
-The trial synthesis at the slow corner gave the cell counts below, with
-Booth multipliers and ABC's area script, buffers left out (run of commit
-5e77980, build/flow_v2).
+The trial synthesis at the slow corner (run of commit 5e77980,
+build/flow_v2) used Booth multipliers and ABC's area script. It gave the
+cell counts below, with buffers left out.
 
 ========================================  ========
 Part                                      Cells
@@ -636,10 +638,11 @@ Utilization            54.1% at floorplan, with scan flops
 =====================  ===========================================
 
 A later RTL change needs a reason from a report, a review or a failing
-test, and is recorded with it. Two followed the freeze: the ingress beat
-fields load on every accepted beat (a global-route timing report in the
-run record "Frozen RTL through global routing"), and the state registers
-keep their encoding in synthesis (sign-off's rtl check, same record).
+test, and is recorded with it. Two changes followed the freeze. The
+ingress beat fields load on every accepted beat because of a
+global-route timing report in the run record "Frozen RTL through global
+routing". The state registers keep their encoding in synthesis because
+of sign-off's rtl check in the same record.
 
 6.5 SRAM budgets
 ----------------

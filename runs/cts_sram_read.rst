@@ -11,9 +11,9 @@ First clock tree
 1 What was run
 ==============
 
-The flow's clock tree stage on the placed database of commit 3fe5103
-(build/flow), read at the slow corner with placement parasitics and the
-propagated tree.
+The flow's clock tree stage ran on the placed database of commit
+3fe5103 (build/flow). Timing was read at the slow corner with placement
+parasitics and the propagated tree.
 
 2 What was seen
 ===============
@@ -39,16 +39,17 @@ The tree's insertion delay ran from 0.82 ns at the clock gates to
 ===============
 
 A read leaves about 1 ns of the period, so any logic or clock skew in
-front of the capture register eats the margin. The lane now captures
-the coefficient word every cycle with no enable, and the coefficient
-pass registers both estimate SRAM outputs before it chooses the slot
-(commit f48caf3). The other SRAM readers already captured their words
-with no logic in front.
+front of the capture register uses up the margin. The lane now captures
+the coefficient word every cycle with no enable. The coefficient pass
+registers both estimate SRAM outputs before it chooses the slot (commit
+f48caf3). The other SRAM readers already captured their words with no
+logic in front.
 
 4 Figures
 =========
 
-The table below compares the two clock-tree runs.
+The table below compares the clock-tree runs of commits 3fe5103 and
+4e2bb6a.
 
 ==========================  ============  ============
 Figure                      3fe5103       4e2bb6a

@@ -12,13 +12,14 @@ First routed database, ECO and GDS
 ==============
 
 The flow ran the RTL of commit e8f4404 (state registers keep their
-encoding) from synthesis to GDS in build/flow, on eight threads, with the
-scripts of commit e63205c up to detailed routing and the ECO stage of
-section 5, which the flow keeps. Compared with the frozen run (run record
-"Frozen RTL through global routing"), global routing holds back 0.65 of
-Metal2, 0.5 of Metal3 and 0.15 of Metal4 and Metal5, in place of a flat
-0.3, and a new stage, 5_3_eco, repairs the routed database against
-extracted parasitics.
+encoding) from synthesis to GDS in build/flow, on eight threads. It used
+the scripts of commit e63205c up to detailed routing and the ECO stage
+of section 5, which the flow keeps.
+
+Compared with the frozen run (run record "Frozen RTL through global
+routing"), global routing holds back 0.65 of Metal2, 0.5 of Metal3 and
+0.15 of Metal4 and Metal5, in place of a flat 0.3. A new stage, 5_3_eco,
+repairs the routed database against extracted parasitics.
 
 2 Global and detailed routing
 =============================
@@ -35,8 +36,8 @@ and Metal5, with no overflow:
    Metal5    31902    6.30%                        Metal5    63402    9.96%
 
 The detailed router's first pass left 12,693 violations in 17.5 minutes,
-against 20,383 in 28.9 minutes in the frozen run, and the run converged
-to none in the seventh pass (12,693, 2,689, 2,238, 21, 1, 1, 0), 50.8
+against 20,383 in 28.9 minutes in the frozen run. The run converged to
+none in the seventh pass (12,693, 2,689, 2,238, 21, 1, 1, 0), 50.8
 minutes in all:
 
 .. code-block:: text
@@ -94,31 +95,35 @@ The hold misses were at the fast corner.
 4 Clock edges
 =============
 
-The coefficient memory's clock gate (sg13g2_slgcp_1, the kit's only size)
-drove coef_even's A_CLK across the macro's width, a 0.304 ns edge at the
-slow corner, the only clock pin above 0.18 ns. Sign-off allows 0.15 ns at
-the typical corner. The ECO stage puts an sg13g2_buf_8 beside the pin,
-8 um outside the macro's edge; a trial on the routed database gave a
-0.047 ns edge at the pin with placement estimates.
+The coefficient memory's clock gate (sg13g2_slgcp_1, the kit's only
+size) drove coef_even's A_CLK across the macro's width. This gave a
+0.304 ns edge at the slow corner, the only clock pin above 0.18 ns.
+Sign-off allows 0.15 ns at the typical corner.
+
+The ECO stage puts an sg13g2_buf_8 beside the pin, 8 um outside the
+macro's edge. A trial on the routed database gave a 0.047 ns edge at the
+pin with placement estimates.
 
 5 First ECO on the routed database
 ==================================
 
-The first ECO ran a form of flow/eco.tcl that read nominal parasitics;
-it was run before being committed, and is the form that the flow keeps
-after the trial of section 7. Extraction in the routing session had left the wires
-of 42 nets in a form that the router rejects, so the ECO now extracts in a
-session of its own (flow/extract.tcl):
+The first ECO ran a form of flow/eco.tcl that read nominal parasitics.
+It was run before being committed, and it is the form that the flow
+keeps after the trial of section 7.
+
+Extraction in the routing session had left the wires of 42 nets in a
+form that the router rejects, so the ECO now extracts in a session of
+its own (flow/extract.tcl):
 
 .. code-block:: text
 
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(32.475, 231) end=(32.64, 233.1), layer Metal2 on net net186
 
-The repair added 79 hold buffers and the coef_even clock buffer, upsized
-one cell, moved no other cell, destroyed the wires of the 161 touched nets
-and routed them again (548, 359, 343, then 0 violations); 7 antenna
-violations took 9 diodes and one more route. Against nominal extraction
-the result met timing:
+The repair added 79 hold buffers and the coef_even clock buffer,
+upsized one cell and moved no other cell. It destroyed the wires of the
+161 touched nets and routed them again (548, 359, 343, then 0
+violations). Seven antenna violations took 9 diodes and one more route.
+Against nominal extraction the result met timing:
 
 .. code-block:: text
 
@@ -217,17 +222,18 @@ The worst path after it runs through a buffer that repair_design added:
    1.120    4.427 ^ fanout21483/X (sg13g2_buf_1)
    0.648    5.076 v u_host_access/_0872_/Y (sg13g2_nand2_1)
 
-repair_design on a database with read parasitics has no estimate for the
-nets it makes (EST-0027, three times in the log) and sizes their buffers
-blind; detailed placement then legalizes them among locked cells, and
-their routed wires came out long. The ECO took 113 minutes, most of it
-four detailed routes of the whole block, one for each antenna round.
+repair_design on a database with read parasitics has no estimate for
+the nets it makes (EST-0027, three times in the log), so it sizes their
+buffers without one. Detailed placement then legalizes them among
+locked cells, and their routed wires came out long. The ECO took 113
+minutes, most of it four detailed routes of the whole block, one for
+each antenna round.
 
 The ECO stage is therefore back to the form that made the database of
 sign-off run 1 (nominal parasitics, hold and setup repair, the memory
 clock buffer, antenna rounds), so that the committed flow rebuilds the
-recorded result; flow/scale_spef.py went with the trial. No sign-off run
-was made on build/flow2.
+recorded result. flow/scale_spef.py was removed with the trial. No
+sign-off run was made on build/flow2.
 
 8 Next step
 ===========
@@ -236,6 +242,6 @@ The slew and capacitance misses and the setup miss come from long wires
 with weak drivers that only routing shows. The next run puts a transition
 limit into the flow's own constraints, so that placement, the clock-tree
 stage and global routing buffer those nets with estimates they can use,
-and times the ECO against scaled parasitics for setup only. The wide clock
-buffer is the tree builder's: the next run limits the tree's fanout there,
-rather than splitting the buffer after routing.
+and times the ECO against scaled parasitics for setup only. The wide
+clock buffer comes from the tree builder, so the next run limits the
+tree's fanout there rather than splitting the buffer after routing.

@@ -1,7 +1,7 @@
 ..
    ===========================================================================
    frozen_route.rst
-   Frozen RTL from placement to detailed routing
+   Frozen RTL from synthesis to detailed routing
    ===========================================================================
 
 =====================================
@@ -36,9 +36,10 @@ left no overflow:
    worst slack min -0.046
 
 Sign-off's checks that need no routing passed on the global-route
-database (equiv, structure, crossings, size, coverage, mutants) except
-rtl, which found 28 ingress registers whose next states did not match the
-RTL, because synthesis had recoded two state machines to one-hot:
+database (equiv, structure, crossings, size, coverage, mutants), except
+rtl. That check found 28 ingress registers whose next states did not
+match the RTL, because synthesis had recoded two state machines to
+one-hot:
 
 .. code-block:: text
 
@@ -66,12 +67,14 @@ the first optimization pass of the earlier run took 20 minutes and left
 3 Cause and next step
 =====================
 
-Metal2 and Metal3 carry most of the demand (31% and 35%, against 5% and 6% on Metal4 and Metal5) and the
-pin access of every cell, and the decaps now fill every gap beside the
-cells' pins. The next run sets the global-route adjustment by layer
-(more on Metal2 and Metal3, less above) to move wires up, and inserts
-decaps by target capacitance instead of filling every gap. The routed
-database, the GDS and the whole sign-off run have not been reached yet.
+Metal2 and Metal3 carry most of the demand (31% and 35%, against 5% and
+6% on Metal4 and Metal5) and the pin access of every cell. The decaps
+now fill every gap beside the cells' pins.
+
+The next run sets the global-route adjustment by layer (more on Metal2
+and Metal3, less above) to move wires up. It inserts decaps by target
+capacitance instead of filling every gap. The routed database, the GDS
+and the whole sign-off run have not been reached yet.
 
 4 Figures
 =========

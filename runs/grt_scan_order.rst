@@ -13,11 +13,13 @@ Global route of the first tree
 
 The flow's global route on the clock-tree database of commit 3fe5103
 (build/flow) ran its 50 extra iterations twice without clearing the
-overflow, and was stopped. A probe with three congestion iterations on
-the same database (build/exp/grt_probe) gave the figures below.
+overflow, and was stopped. A probe with three congestion iterations was
+run on the same database (build/exp/grt_probe).
 
 2 What was seen
 ===============
+
+The probe reported the layer usage and overflow below.
 
 .. code-block:: text
 
@@ -31,7 +33,8 @@ the same database (build/exp/grt_probe) gave the figures below.
 Usage was low, but 4,703 of the 4,991 overflows were on vertical tracks
 in cells of zero capacity, over the east column of histogram SRAMs
 (x 1,600 to 2,200 um). Each of the nets there crossed one macro from
-north to south, 31 cells of 7.2 um, and every one was a scan link:
+north to south, across 31 cells of 7.2 um. Every one was a scan link,
+such as the one below.
 
 .. code-block:: text
 

@@ -8,10 +8,19 @@
 Own checks failing on bad inputs
 ====================================
 
+1 What was run
+==============
+
 Each of the project's own checks was run once on an input that it must
 reject, at commit e63205c (scripts) on the databases of RTL e8f4404
-(build/flow). The table gives each check, its bad input, the lines that
-the check printed and its exit status.
+(build/flow, except the clock report and LEF rows, which name their own
+folders).
+
+2 What was seen
+===============
+
+The table below gives each check, its bad input, the lines that the
+check printed and its exit status.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +67,11 @@ the check printed and its exit status.
        ``CHECK LIBERTY FAIL: 33 figures at 17 ports ...``
      - 1
 
-The same runs give two figures on estimated parasitics, which the final
-netlist's runs replace: the idle-power ratio on the clock-tree database of
-RTL e8f4404 was 10.82% (standard cells 4.85 of 44.84 mW), and with a
-0.5 ns window the clock-tree database of the frozen run had every port-path
-register inside (worst -0.238 ns at the fast corner).
+3 Figures on estimated parasitics
+=================================
+
+The same runs give two figures on estimated parasitics, which the runs
+on the final netlist replace. The idle-power ratio on the clock-tree
+database of RTL e8f4404 was 10.82% (standard cells 4.85 of 44.84 mW).
+With a 0.5 ns window, every port-path register of the frozen run's
+clock-tree database was inside (worst -0.238 ns at the fast corner).

@@ -12,8 +12,8 @@ Placement with repair chains
 ==============
 
 The flow ran synthesis (two lanes, 62,483 cells) through detailed
-placement, with timing repair after legalization, and the report was read
-at the slow corner with placement parasitics and ideal clocks. The run
+placement, with timing repair after legalization. The report was read at
+the slow corner with placement parasitics and ideal clocks. The run
 folder was build/flow at commit 262c07c.
 
 2 What was seen
@@ -21,8 +21,8 @@ folder was build/flow at commit 262c07c.
 
 The worst setup path went from the tracker's phasor register through a
 lane's derotation multiplier. Of its 8.47 ns, about 2 ns were twenty
-single-input buffers in a row, all named rebuffer, inserted by the setup
-repair itself:
+single-input buffers in a row. All were named rebuffer and had been
+inserted by the setup repair itself:
 
 .. code-block:: text
 

@@ -11,19 +11,19 @@ Multiply-add stages split
 1 What was run
 ==============
 
-Two placed runs with Booth multipliers in synthesis (SYNTH_ARGS -booth),
-read at the slow corner with placement parasitics, 5% derates, 250 ps
-uncertainty and ideal clocks. The first (build/flow_booth, RTL of commit
-16ad2a4 without the lane's phasor copy) used repair without the buffer
-move. The second (build/flow_v2, commit 5e77980 less the record change)
-had the split lane stages.
+Two placed runs were made with Booth multipliers in synthesis
+(SYNTH_ARGS -booth). Both were read at the slow corner with placement
+parasitics, 5% derates, 250 ps uncertainty and ideal clocks. The first
+(build/flow_booth, RTL of commit 16ad2a4 without the lane's phasor copy)
+used repair without the buffer move. The second (build/flow_v2, commit
+5e77980 less the record change) had the split lane stages.
 
 2 What was seen
 ===============
 
 With the chains gone, every violating endpoint of the first run was in a
-lane stage that adds two products, and the phasor's fan-out from the
-tracker to both lanes took about 1 ns:
+lane stage that adds two products. The phasor's fan-out from the tracker
+to both lanes took about 1 ns:
 
 .. code-block:: text
 
@@ -31,8 +31,16 @@ tracker to both lanes took about 1 ns:
    u_lane0/sum_q3[21]$_DFFE_PN0P_/D    7.717    8.100   -0.383 (VIOLATED)
    u_lane0/err_power[28]$_DFFE_PN0P_/D 7.745    8.076   -0.331 (VIOLATED)
 
-Counted by register: rot_i5 and rot_q5 38 endpoints, sum_i3 and sum_q3
-12, err_power 5, the slicer's index 1.
+The violating endpoints of the first run are counted by register below.
+
+=========================  =========
+Registers                  Endpoints
+=========================  =========
+rot_i5, rot_q5             38
+sum_i3, sum_q3             12
+err_power                  5
+slicer's index             1
+=========================  =========
 
 3 Cause and fix
 ===============
@@ -46,8 +54,8 @@ error power moves to L9) and about 100 flops per lane. Each lane also
 keeps a registered copy of the phasor beside its multipliers.
 
 In the second run the lanes met timing, and the worst endpoints moved to
-the record unit, which added both lanes' powers straight from the lanes
-at the opposite edges of the die:
+the record unit. That unit added both lanes' powers straight from the
+lanes at the opposite edges of the die:
 
 .. code-block:: text
 
