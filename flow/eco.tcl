@@ -20,6 +20,7 @@ set eco_clock_buffer sg13g2_buf_8
 set eco_antenna_rounds 2
 
 source flow/libraries.tcl
+source flow/port_buffers.tcl
 read_db $::env(FLOW_DIR)/5_2_route.odb
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
@@ -195,7 +196,7 @@ if {$setup_bad || $hold_bad || $slew_bad || $cap_bad || [llength $slow_clock_pin
   set rounds 0
   while {[check_antennas] && $rounds < $eco_antenna_rounds} {
     remove_fillers
-    repair_antennas $::env(DIODE_CELL) -ratio_margin 10
+    repair_antennas_all_nets $::env(DIODE_CELL) -ratio_margin 10
     filler_placement -prefix DECAP_ [concat $::env(DECAP_CELLS) sg13g2_fill_2 sg13g2_fill_1]
     global_connect
     detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1 \

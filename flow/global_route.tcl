@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/libraries.tcl
+source flow/port_buffers.tcl
 read_db $::env(FLOW_DIR)/4_cts.odb
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
@@ -33,7 +34,7 @@ detailed_placement
 global_route -end_incremental
 
 # ------------------------------------------------------------------ antennas
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+repair_antennas_all_nets $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
 check_antennas
 global_connect
 

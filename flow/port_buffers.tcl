@@ -58,3 +58,21 @@ proc check_port_buffers {{stop 1}} {
     error "$free port nets are not held"
   }
 }
+
+# Antenna repair joins its diodes by odb, which refuses a held net
+# (ODB-0373), so the port nets are released for it and held again after.
+proc repair_antennas_all_nets {args} {
+  set released {}
+  foreach net [port_buffer_nets 0] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend released $net
+    }
+  }
+  set result [repair_antennas {*}$args]
+  foreach net $released {
+    $net setDoNotTouch 1
+  }
+  puts "PORTBUFFERS released and held again [llength $released]"
+  return $result
+}
