@@ -20,6 +20,11 @@ foreach lib $::env([dict get $lists $corner]) {
 }
 read_db $::env(TIMING_ODB)
 set ::clock_tree_built 1
+# The parasitics come before the constraints: the port budgets count from
+# the register nearest the mean clock arrival when the constraints are read,
+# and without wires another register was taken (hold 10 to 17 ps off
+# sign-off's at the port paths).
+read_spef $::env(TIMING_SPEF)
 foreach sdc [list constraints/ofdm_evm_common.sdc constraints/ofdm_evm_$mode.sdc] {
   if {![file exists $sdc]} {
     error "timing_report.tcl: no constraints $sdc"
@@ -27,7 +32,6 @@ foreach sdc [list constraints/ofdm_evm_common.sdc constraints/ofdm_evm_$mode.sdc
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-read_spef $::env(TIMING_SPEF)
 
 report_parasitic_annotation
 report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3
