@@ -262,37 +262,319 @@ simulation (eight chains of 529 or 530 flops), the idle-power ratio
 (10.71%, standard cells 4.81 of 44.85 mW at typical) and the four-state
 reset check.
 
-9 What failed or was not checked
-================================
+9 Run 3
+=======
 
-Sign-off run 2 left out the rebuilt check, since the views were built
-from its database only afterwards, so it is not a whole run. The kit's
-extra DRC rules were not run on this database. The Liberty check of the
-views failed at one port (s_axis_tlast, 24 ps against a limit of 20 ps),
-an input net of about 900 um before its first buffer, which the flow
-does not yet place at the pin.
-
-During run 2 the project's own make targets rebuilt part of build/flow
-when the tree stage's script changed under them. The final database,
-its parasitics and its GDS were not touched, and every figure above was
-read from them, but build/flow's stamps for the tree and global-route
-stages no longer match that database.
-
-Run 3 (build/flow3) rebuilds from the tree stage with the split of
-section 6 and the ECO margin of section 5. Its tree stage split
-clknet_0_register_clock as planned, and its global route read setup
--0.067 ns and hold +0.065 ns against the maximum and minimum RC
-estimates. Detailed routing converged to no violations, and the ECO read
-the extraction before repair as below, with no slew or load miss and
-seven nets over the antenna rule:
+Run 3 rebuilt run 2's database from the clock-tree stage in build/flow3
+with the flow of commit 06fea00 (tree split, ECO margin), on 8 threads up
+to detailed routing. Its ECO stage was interrupted once during the first
+antenna round. It was rerun whole from the routed database with the same
+script on 6 threads, and the final stage and GDS followed with the
+scripts of commit f288153. Sign-off read
+the result for every layout, timing and deck check (build/signoff_run3,
+with 4 threads), leaving out the function checks, whose RTL and bench
+had not changed since run 2, and the rebuilt check. Its verdict line:
 
 .. code-block:: text
 
-   ECO before setup 0.040 hold -0.072
-   ECO before slew violations 0 capacitance violations 0
-   [INFO ANT-0002] Found 7 net violations.
-   ECO changed cells 110 new, touched nets 218
+   SIGNOFF FAIL ofdm_evm (not signed off): 20 passed; failed: electrical, goals; not run: lock, design, bench, ...
 
-The ECO's routing of the touched nets was still running when this record
-was written, so run 3 has no final database, sign-off run or figures
-here yet.
+The goals check failed only because the bench, which measures the
+throughput figure, was not in the run. The tree split closed the fanout
+miss in every corner, so its pending row no longer matched a miss. One
+capacitance miss remained:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst coef_odd/u_macro/A_DOUT[10] 64.99 fF (at most 64)
+
+The ECO had printed no capacitance miss before or after its repair,
+although the flow's own extraction of the same net read 65.0 fF (62.4 fF
+of wire to the one flop it drives, 2.6 fF of pin). Both counts that the
+ECO can use, sta::max_capacitance_violation_count and report_check_types
+-violators, return nothing for an SRAM output over its Liberty limit,
+while the plain report_check_types lists it as the worst pin. The ECO
+therefore never ran its repair for this net. Even when run, repair_design
+leaves it, because it can't size the macro and buffers by the net's
+estimate, which misses the routed detour. A change to the ECO that reads
+the worst pin of each check and puts a buffer just outside the macro
+beside every SRAM output above 90% of its 64 fF limit was written and run
+on run 3's final database, where it found four outputs (57.9 to 65.0 fF)
+and placed four buffers. It has not been run through a whole build and
+is not in the release flow (section 10).
+
+Hold at the fast corner came out at +0.007 ns. The ECO repaired it to
++0.040 ns against the estimate of its new wires, and the rerouted nets
+then took most of the margin. The table below gives the stage figures of
+run 3 with the parasitics of each stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - clock tree
+     - +0.055
+     - +0.080
+   * - global route
+     - -0.067
+     - +0.065
+   * - ECO, before
+     - +0.040
+     - -0.072
+   * - ECO, after
+     - +0.046
+     - +0.007
+   * - sign-off run 3
+     - +0.0460
+     - +0.0073
+
+The flow's timing of run 3's final database (flow-timing, run by its
+script on build/flow3) against sign-off's, in ns, is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Flow setup
+     - Sign-off setup
+     - Flow hold
+     - Sign-off hold
+   * - func, slow
+     - +0.046
+     - +0.0460
+     - +0.090
+     - +0.0904
+   * - func, typical
+     - +2.158
+     - +2.1581
+     - +0.037
+     - +0.0372
+   * - func, fast
+     - +2.697
+     - +2.6973
+     - +0.007
+     - +0.0073
+   * - shift, slow
+     - +4.418
+     - +4.4182
+     - +0.123
+     - +0.1226
+   * - shift, typical
+     - +5.958
+     - +5.9585
+     - +0.089
+     - +0.0891
+   * - shift, fast
+     - +6.791
+     - +6.7911
+     - +0.030
+     - +0.0343
+
+The flow and sign-off agree within 5 ps in every pair. The other figures
+of sign-off run 3 were close to run 2's: IR drop 0.10% (1.23 mV), power
+70.09 mW, wire 2,653,357 um and utilization 58.0%.
+
+10 Release build (run 4)
+========================
+
+Run 4 is the release build: the flow of commit 6d142fe from a clean clone,
+on 12 threads, from synthesis to GDS and views (run record "Release 1.0
+build and run"). It adds one fix to run 3's flow, for the Liberty check of
+the views. The placement stage holds the net between each signal port and
+its buffer (250 nets), so that no timing repair removes the buffer, and
+releases them only around antenna repair, whose diodes odb can't join to
+a held net (ODB-0373). The ECO stage is that of run 3, so its slew and
+load counts are still those of section 9.
+
+The table below follows setup and hold through the stages of run 4, each
+with the parasitics that the stage uses at sign-off's corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - placement
+     - +0.023
+     - 0.000
+     - -0.285
+   * - clock tree
+     - +0.055
+     - 0.000
+     - +0.080 (100 hold buffers)
+   * - global route
+     - -0.253
+     - -4.104
+     - -0.087 (80 hold buffers)
+   * - ECO, before
+     - +0.047
+     - 0.000
+     - -0.061
+   * - ECO, after
+     - +0.048
+     - 0.000
+     - +0.018 (111 hold buffers)
+   * - sign-off
+     - +0.0476
+     - 0.000
+     - +0.0286
+
+Global routing read setup 0.30 ns worse than the extraction after
+detailed routing, as in run 2. After antenna repair, whose 45 jumpers
+and 76 diodes came after the stage's timing repair (+0.017 ns setup,
++0.080 ns hold), the stage's own report read the figures above.
+
+The release run ended SIGNOFF PASS (run record "Release 1.0 build and
+run", section 3). The table below gives each class of miss at sign-off
+through the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 1
+     - Run 2
+     - Run 3
+     - Run 4 (release)
+   * - setup, slow, func
+     - -0.366 ns
+     - +0.053 ns
+     - +0.046 ns
+     - +0.048 ns
+   * - hold, fast
+     - +0.017 ns
+     - +0.041 ns
+     - +0.007 ns
+     - +0.029 ns
+   * - slew
+     - 13 pins
+     - none
+     - none
+     - none (worst 0.470 of 0.595 ns)
+   * - capacitance
+     - 10 pins
+     - 1 pin (65.06 fF)
+     - 1 pin (64.99 fF)
+     - none (worst 62.12 of 64 fF)
+   * - fanout
+     - 1 pin (16)
+     - 1 pin (16)
+     - none
+     - none (worst 8 of 8)
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - clean
+     - clean
+   * - antennas
+     - clean
+     - clean
+     - clean
+     - clean
+
+The worst SRAM output in run 4, coef_odd A_DOUT[10], carries 62.12 fF
+against its 64 fF limit, 1.9 fF less than in run 3. Its net was not
+touched by the ECO, so the miss of run 3 did not recur by the routing of
+this database rather than by a repair. That margin is the listed weakness
+of section 11.
+
+The table below sets the flow's timing of the release database beside
+sign-off's, in ns. The first flow column is the flow-timing step of
+``make signoff``. The second is the same report with the parasitics read
+before the constraints (commit 0479c39), run on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Sign-off setup
+     - Flow setup
+     - Sign-off hold
+     - Flow hold
+     - Flow hold, parasitics first
+   * - func, slow
+     - +0.0476
+     - +0.048
+     - +0.0847
+     - +0.085
+     - +0.085
+   * - func, typical
+     - +2.1588
+     - +2.159
+     - +0.0649
+     - +0.065
+     - +0.065
+   * - func, fast
+     - +2.6958
+     - +2.696
+     - +0.0286
+     - +0.018
+     - +0.029
+   * - shift, slow
+     - +4.3972
+     - +4.397
+     - +0.1355
+     - +0.151
+     - +0.135
+   * - shift, typical
+     - +5.9465
+     - +5.947
+     - +0.0845
+     - +0.102
+     - +0.084
+   * - shift, fast
+     - +6.7845
+     - +6.784
+     - +0.0286
+     - +0.018
+     - +0.029
+
+Setup agreed to the rounding, but hold at the port paths (s_axis_tdata
+into u_ingress/beat_data, the worst hold paths of this database) read 10
+to 17 ps off. The constraints take the port budgets' reference register
+from the clock arrivals at the time they are read, and the report read
+them before the parasitics, so it took another register. With the
+parasitics first, every pair equals sign-off's to the rounding. In run 3
+the worst hold paths were inside the block, which is why the two agreed
+there. The flow's stages read their constraints in the same order, so
+the ECO's hold repair at the port paths aims at a reference up to 17 ps
+off sign-off's. It read +0.018 ns at the fast corner where sign-off read
++0.0286 ns.
+
+
+11 What failed or was not checked
+=================================
+
+Sign-off run 2 left out the rebuilt check, since the views were built
+from its database only afterwards, so it is not a whole run. During run
+2 the project's own make targets rebuilt part of build/flow when the
+tree stage's script changed under them. The final database, its
+parasitics and its GDS were not touched, and every figure of run 2 was
+read from them, but build/flow's stamps for the tree and global-route
+stages no longer match that database.
+
+Sign-off run 3 left out the function checks and the rebuilt check, and
+its goals check failed only for the missing bench figure. Its ECO stage
+ran on 6 threads, while the stages before it ran on 8.
+
+The ECO's slew and load counts miss an SRAM output over its Liberty
+limit (section 9). The change that reads the worst pin instead and
+buffers every SRAM output above 90% of its limit was run only on run 3's
+final database, outside the flow, and is not in the release flow, since
+it would change the release database. The release database passes with
+1.9 fF to spare at the worst SRAM output.
+
+The Liberty check of the views still fails on the release database, at
+s_axis_tlast (28.1 ps) and s_axis_tuser[11] (27.1 ps) against 20 ps.
+These ports already had a long-wire buffer from timing-driven global
+placement when buffer_ports ran, so they got no buffer at the pin, and
+the hold of section 10 kept the far buffer. The run record "Release 1.0
+build and run", section 4, gives the figures.
+
+The extra DRC rules, the idle-power ratio, the scan shift simulation,
+the four-state check, the clock report and the checks of the views on
+the release database are in the run record "Release 1.0 build and run".

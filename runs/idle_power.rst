@@ -1,7 +1,7 @@
 ..
    ===========================================================================
    idle_power.rst
-   Idle to sustained power of the second database
+   Idle to sustained power of the release database
    ===========================================================================
 
 ==========================
@@ -11,9 +11,10 @@ Idle and sustained power
 1 What was run
 ==============
 
-tests/idle_power.sh ran the bench's workload on the final netlist of
-sign-off run 2 (build/flow/6_final.odb, flow of commit fe84ca8, RTL of
-commit e8f4404) and read power at the typical corner (1.20 V, 25 C) with
+tests/idle_power.sh ran the bench's workload on the final netlist of the
+release 1.0 build (build/flow/6_final.odb of the clean build of commit
+6d142fe, RTL of commit e8f4404), as the idle-power step of ``make
+signoff``, and read power at the typical corner (1.20 V, 25 C) with
 the extracted wires of that database, over two windows of the same run.
 The sustained window (5,041.5 to 78,426.0 ns) streams bins at the full
 rate. The idle window (80,092.6 to 113,424.6 ns) follows it with the
@@ -33,25 +34,26 @@ standard-cell power.
      - Sustained
      - Idle
    * - clock tree
-     - 15.2317
-     - 3.5668
+     - 15.2281
+     - 3.5690
    * - clock gates
-     - 0.0768
+     - 0.0765
      - 0.0357
    * - registers
-     - 15.4508
-     - 1.1804
+     - 15.4526
+     - 1.1803
    * - logic
-     - 14.0950
-     - 0.0226
+     - 14.0912
+     - 0.0228
    * - standard cells in all
-     - 44.8537
-     - 4.8055
+     - 44.8480
+     - 4.8079
    * - SRAM macros
      - 25.1550
      - 0.0023
 
-Idle draws 10.71% of the sustained standard-cell power, which passes.
+Idle draws 10.72% of the sustained standard-cell power, which passes
+(``IDLE POWER PASS``). Sign-off run 2's database gave 10.71%.
 The clock network is 34% of the sustained figure and 75% of the idle one.
 
 3 What toggles in idle
@@ -68,5 +70,7 @@ nearly still.
 4 Not run
 =========
 
-The ratio was read on the database of sign-off run 2, not on a release
-database, since none has been built.
+The ratio is read at the typical corner only. The counts of registers
+behind no clock gate (section 3) were taken on sign-off run 2's
+database. They follow from the synthesized netlist, which the release
+build shares.

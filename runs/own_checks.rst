@@ -66,6 +66,14 @@ check printed and its exit status.
      - ``func slow s_axis_tdata[3] ... -0.1067 ... OUTSIDE``,
        ``CHECK LIBERTY FAIL: 33 figures at 17 ports ...``
      - 1
+   * - Port buffers in the placement stage (flow/port_buffers.tcl,
+       check_port_buffers), run at commit 6d142fe
+     - final database of sign-off run 2, whose hold and antenna repairs
+       had reached the port nets
+     - ``PORTBUFFERS ports without a port buffer: m_axis_tready
+       s_axil_bready {s_axis_tdata[0]} ...``, ``Error: ... 61 ports
+       without a port buffer``
+     - 1 (openroad), 2 (make)
 
 3 Figures on estimated parasitics
 =================================

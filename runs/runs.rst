@@ -187,7 +187,34 @@ stage does not give.
      - 0.065
      - 0
      - \-
+     - 1,928,853
+   * - third database, sign-off run 3
+     - 06fea00 and f288153, RTL e8f4404
+     - GDS, sign-off's layout, timing and deck checks
+     - +0.046
+     - 0.000
+     - 0.007
+     - 0
+     - 0
+     - 1,930,698
+   * - release 1.0, global route
+     - 6d142fe
+     - global route (maximum RC estimate)
+     - -0.253
+     - -4.104
+     - -0.087
+     - 0
      - \-
+     - 1,928,877
+   * - release 1.0, release run (record "Release 1.0 build and run")
+     - 6d142fe, read at 773ef78, RTL e8f4404
+     - GDS and views, whole sign-off run with --release, SIGNOFF PASS
+     - +0.048
+     - 0.000
+     - 0.029
+     - 0
+     - 0
+     - 1,930,822
 
 The records of the runs that decided something are listed below, with
 the record of the project's own checks failing on bad inputs.
@@ -204,6 +231,7 @@ First routed database, ECO and GDS       first_route.rst
 Own checks failing on bad inputs         own_checks.rst
 Idle and sustained power                 idle_power.rst
 Closure on the second database           closure.rst
+Release 1.0 build and run                release_1_0.rst
 =======================================  ==================
 
 runs/signoff.csv is written by ``signoff run signoff/ofdm_evm.toml
