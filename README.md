@@ -14,7 +14,8 @@ of commit 6d142fe by `make signoff`, is signed off: `signoff run
 signoff/ofdm_evm.toml --release` ended SIGNOFF PASS, with 31 checks
 passed and none open (run record "Release 1.0 build and run"). Commit
 773ef78 adds only the views of that build and removes the last pending
-rows. The release notes are doc/release_notes.rst.
+rows. The document "ofdm_evm release 1.0 notes" lists what the release
+holds, its sign-off, its listed weaknesses and what is open.
 
 ## 1 Targets and results
 
