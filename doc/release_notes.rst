@@ -65,8 +65,7 @@ own scripts    scan shift, four-state reset, idle power, clock   pass
                arrival report, LEF against GDS
 own scripts    Liberty views against the block                   **fail** at
                                                                  2 ports
-extra DRC      the kit's extra rules, once on the release GDS    running at the
-                                                                 time of writing
+extra DRC      the kit's extra rules, once on the release GDS    pass, once
 =============  ================================================  ===============
 
 The sign-off run inside ``make signoff`` failed rebuilt and electrical
@@ -115,8 +114,7 @@ The weaknesses below are known and listed.
 * Hold at the fast corner depends on the ECO's reroute of its own hold
   buffers, which took most of the 0.04 ns repair margin in run 3.
 * The everyday sign-off configuration leaves out the kit's extra DRC
-  rules. Their one run on the release GDS had not ended when these notes
-  were written (section 3).
+  rules. They passed once on the release GDS, in 2 h 27 min (section 3).
 * The Liberty models are nominal and carry no derates, and the
   shortest-path arc of each clocked output is marked in a way that
   OpenSTA reads. Other timers were not tried.

@@ -211,9 +211,21 @@ within 10 ps, the host ports included, which read up to 15 ps in run 2.
 The kit's extra DRC rules ran once on the release GDS, with
 ``signoff run signoff/ofdm_evm_extra_drc.toml --only drc -j 2`` from the
 release clone (the configuration file was then outside the repository,
-with the content committed since). The run started at 19:39 UTC. Its
-main rules ended at 20:24 UTC, and the extra deck (sg13g2_maximal.drc,
-flat, one thread) had not ended when this record was written.
+with the content committed since). It ran from 19:39 to 22:06 UTC, 8,791
+seconds, beside the other runs of the release, and ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8791 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL ofdm_evm_extra_drc (not signed off): 1 passed; not run: lock, design, ...
+
+With two threads the extra deck ran flat on one thread for most of that
+time. A second run with 12 threads, started at 21:27 UTC to shorten it,
+split the extra deck in six parts. It was stopped after the first run
+passed, when five parts had ended with no marker and the sixth was still
+running.
 
 6 What failed or was not checked
 ================================

@@ -43,7 +43,7 @@ of the release run, which read the build of commit 6d142fe at commit
 | Static IR drop | 3% per rail | 0.10% (VDD 1.24 mV, VSS 1.06 mV), fed at the 580 VDD and 600 VSS points of the chip's TopMetal2 straps | release run, 773ef78 |
 | Power, workload | no limit | 70.11 mW (25.21 mW in the SRAMs, 15.15 mW clock) | release run, 773ef78 |
 | Idle power | at most 15% of sustained | 10.72% (standard cells 4.81 of 44.85 mW, typical corner, extracted wires; the clock tree is 3.57 mW of the idle figure) | `make signoff` (tests/idle_power.sh), 6d142fe |
-| DRC, LVS, antennas | clean | drc passed (main rules, density not checked), lvs passed, antenna passed; the kit's extra DRC rules were still running on the release GDS when this was written (section 2.2) | release run, 773ef78 |
+| DRC, LVS, antennas | clean | drc passed (main rules, density not checked), lvs passed, antenna passed; the kit's extra DRC rules passed once on the same GDS (2 h 27 min) | release run, 773ef78; extra rules by signoff/ofdm_evm_extra_drc.toml on the build of 6d142fe |
 | Equivalence, structure, crossings, rtl | pass | all pass on the final netlist | release run, 773ef78 |
 | Coverage | 90% lines and branches | 98.4% lines, 97.8% branches | release run, 773ef78 |
 | Mutants | 85% and 70% | 93.3% and 100%, with two survivors (section 2.3) | release run, 773ef78 |
@@ -72,8 +72,7 @@ first routed database to the release.
 
 ### 2.2 Open
 
-Nothing is open at sign-off. The project's own checks leave one miss
-and one item not yet done.
+Nothing is open at sign-off. The project's own checks leave one miss.
 
 - The Liberty check of the views fails at s_axis_tlast (28.1 ps) and
   s_axis_tuser[11] (27.1 ps) at the slow corner, against 20 ps. These
@@ -82,9 +81,6 @@ and one item not yet done.
   buffer_ports gave them none at the pin, and the placement stage held
   the net as it stood. Moving such a buffer to the pin, or removing it
   before buffer_ports, is the fix, and needs a rebuild from placement.
-- The kit's extra DRC rules run once on the release GDS (``signoff run
-  signoff/ofdm_evm_extra_drc.toml --only drc``), started at 19:39 UTC,
-  had not ended when this was written.
 
 ### 2.3 Listed weaknesses
 
@@ -111,7 +107,7 @@ and one item not yet done.
   minutes).
 - The everyday sign-off configuration leaves out the kit's extra DRC
   rules (signoff/ofdm_evm.toml, [decks]). signoff/ofdm_evm_extra_drc.toml
-  runs them on their own.
+  runs them on their own, which took 2 h 27 min on the release GDS.
 - A make target that calls make again (the own checks inside `make
   signoff`) sees the platform's DONT_USE_CELLS twice, so the first such
   call reruns synthesis once (2.5 minutes), with the same netlist, as the
