@@ -14,6 +14,10 @@ estimate_parasitics -placement
 
 # ------------------------------------------------------------------ repair
 buffer_ports -inputs -outputs
+# buffer_ports gave four stream inputs of release 1.0 no buffer of their
+# own: each net already loaded a long-wire buffer of timing-driven global
+# placement, up to 911 um from the pin. Such a buffer goes to the pin.
+place_port_buffers_at_pins
 
 # Hold every port net (do-not-touch), the short net between a port and its
 # buffer, so that no later timing repair removes the buffer: a port left on

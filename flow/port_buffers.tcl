@@ -3,9 +3,35 @@
 # ==============================================================================
 # A signal port is buffered when its net has one load, a buffer, besides any
 # antenna diodes. The clock ports are not buffered, an unread input has no
-# load, and a constant output is driven by its tie cell. Placement stops on
-# a port that is neither; the final stage reports it, and the Liberty check
-# of the views judges what it costs.
+# load, and a constant output is driven by its tie cell. A port buffer
+# stands within port_buffer_reach of its pin: one that timing-driven global
+# placement put on a long port wire (u_ingress/wire6987 on s_axis_tlast,
+# 911 um from the pin in release 1.0) keeps that wire on the port net, where
+# the block's Liberty view models it less closely. Placement stops on a port
+# that is unbuffered or whose buffer stands too far; the final stage reports
+# it, and the Liberty check of the views judges what it costs.
+
+# Largest distance (um, x plus y) from a port's pin to its buffer's centre
+set ::port_buffer_reach 100
+
+proc port_buffer_distance {bterm inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin [$bterm getBBox]
+  set box [$inst getBBox]
+  return [expr {(abs(([$box xMin] + [$box xMax]) - ([$pin xMin] + [$pin xMax])) \
+    + abs(([$box yMin] + [$box yMax]) - ([$pin yMin] + [$pin yMax]))) / 2.0 / $dbu}]
+}
+
+# The buffer of a buffered port net, and the port
+proc port_buffer_of {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+      return [list $inst [lindex [$net getBTerms] 0]]
+    }
+  }
+  error "port net [$net getName] has no buffer"
+}
 
 proc port_buffer_nets {{stop 1}} {
   set nets {}
@@ -47,15 +73,53 @@ proc hold_port_buffers {} {
   puts "PORTBUFFERS held [llength $nets]"
 }
 
+# Moves each port buffer that stands beyond port_buffer_reach onto its pin,
+# inside the core; legal placement then finds it a site nearby. The long
+# wire it drove is then an internal net, which repair_design buffers.
+proc place_port_buffers_at_pins {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach net [port_buffer_nets] {
+    lassign [port_buffer_of $net] inst bterm
+    set distance [port_buffer_distance $bterm $inst]
+    if {$distance <= $::port_buffer_reach} continue
+    set pin [$bterm getBBox]
+    set master [$inst getMaster]
+    set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "PORTBUFFERS moved %s of %s from %.0f um to its pin" \
+      [$inst getName] [$bterm getName] $distance]
+    incr moved
+  }
+  puts "PORTBUFFERS moved $moved"
+}
+
 proc check_port_buffers {{stop 1}} {
   set nets [port_buffer_nets $stop]
   set free 0
+  set far {}
   foreach net $nets {
     if {![$net isDoNotTouch]} { incr free }
+    lassign [port_buffer_of $net] inst bterm
+    set distance [port_buffer_distance $bterm $inst]
+    if {$distance > $::port_buffer_reach} {
+      lappend far [format "%s:%.0f" [$bterm getName] $distance]
+    }
   }
-  puts "PORTBUFFERS buffered [llength $nets] not held $free"
+  puts "PORTBUFFERS buffered [llength $nets] not held $free beyond $::port_buffer_reach um [llength $far]"
+  if {[llength $far] > 0} {
+    puts "PORTBUFFERS ports whose buffer stands beyond $::port_buffer_reach um (um): $far"
+  }
   if {$free > 0 && $stop} {
     error "$free port nets are not held"
+  }
+  if {[llength $far] > 0 && $stop} {
+    error "[llength $far] port buffers stand beyond $::port_buffer_reach um"
   }
 }
 
