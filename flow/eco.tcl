@@ -5,10 +5,12 @@
 # maximum RC at the slow corner, minimum RC at the fast one. Every net first
 # gets a placement estimate, and the extracted parasitics then replace it, so
 # that a net which the repair creates or changes is timed by its estimate
-# rather than by no wire at all. A database with nothing to mend passes
-# through unchanged; otherwise fillers go, the repairs run, changed cells are
-# legalized among locked ones, touched nets are rerouted, and at most
-# ECO_ANTENNA_ROUNDS rounds of diodes follow. Writes 5_3_eco.odb.
+# rather than by no wire at all; the constraints are read once the wires
+# are. A database with nothing to mend passes through unchanged; otherwise
+# fillers go, buffers go in at slow clock pins and heavily loaded SRAM
+# outputs, the repairs run, changed cells are legalized among locked ones,
+# touched nets are rerouted, and at most eco_antenna_rounds rounds of
+# diodes follow. Writes 5_3_eco.odb.
 
 # Repair margins against the scaled extraction (ns)
 set eco_setup_margin 0.05
@@ -17,22 +19,18 @@ set eco_hold_margin  0.04
 # the typical corner, where edges are about a third faster.
 set eco_clock_slew   0.18
 set eco_clock_buffer sg13g2_buf_8
+# SRAM outputs: the macros' Liberty load limit (pF), and the share of it
+# above which the ECO buffers the pin
+set eco_sram_output_limit 0.064
+set eco_sram_output_share 0.9
+set eco_sram_output_buffer sg13g2_buf_4
 set eco_antenna_rounds 2
 
 source flow/libraries.tcl
 source flow/port_buffers.tcl
 read_db $::env(FLOW_DIR)/5_2_route.odb
-set ::clock_tree_built 1
-foreach sdc $::env(FLOW_SDC) {
-  read_sdc $sdc
-}
 source flow/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
-# The flow constraints' tighter slew and load limits served the stages that
-# could still move cells; here the Liberty limits that sign-off judges bind.
-set_max_transition 10.0 [current_design]
-set_max_capacitance 10.0 [current_design]
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
@@ -46,8 +44,60 @@ proc eco_report {label} {
   report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
 }
 
+# Slew and load misses, read from the worst pin of each check: the counting
+# commands (sta::max_capacitance_violation_count) and report_check_types
+# -violators both miss an SRAM output over its Liberty limit, which the
+# plain report lists as the worst pin. Returns 1 for a check that is missed.
 proc eco_electrical {} {
-  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -digits 4
+  }
+  set missed {slew 0 capacitance 0}
+  set section ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      set section $kind
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$section eq ""} {
+        error "ECO electrical report line outside a section: $line"
+      }
+      dict set missed $section 1
+      puts "ECO electrical miss: $line"
+    }
+  }
+  return [list [dict get $missed slew] [dict get $missed capacitance]]
+}
+
+# A buffer 8 um outside a macro's edge, beside the pin ITERM, on a new net
+# NET_NAME of SIG_TYPE between the two: an input pin is then driven by the
+# buffer, and an output pin drives only the buffer, which takes over its
+# loads.
+proc eco_buffer_macro_pin {iterm master buffer_name net_name sig_type} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[[$inst getBBox] yMin] - 8 * $dbu}]
+  if {[$box yMin] > [[$inst getBBox] yMin] + 5 * $dbu} {
+    set y [expr {[[$inst getBBox] yMax] + 8 * $dbu}]
+  }
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  set stub [odb::dbNet_create $block $net_name]
+  $stub setSigType $sig_type
+  $iterm disconnect
+  $iterm connect $stub
+  if {[$iterm isOutputSignal]} {
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stub
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "ECO buffer $buffer_name for [$inst getName]/[[$iterm getMTerm] getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
 }
 
 # Parasitics by the flow's extraction rules, scaled for each corner, each
@@ -71,10 +121,25 @@ proc eco_parasitics {name} {
     read_spef -corner $corner $::env(FLOW_DIR)/${name}_$corner.spef
   }
 }
+# The parasitics come before the constraints: the port budgets count from
+# the register nearest the mean clock arrival when the constraints are read,
+# and without wires another register was taken (port-path hold 10 to 17 ps
+# off sign-off's in release 1.0). The parasitics are read again after the
+# constraints, which set the port loads.
 eco_extract $::env(FLOW_DIR)/5_2_route.odb 5_3_eco_before
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+# The flow constraints' tighter slew and load limits served the stages that
+# could still move cells; here the Liberty limits that sign-off judges bind.
+set_max_transition 10.0 [current_design]
+set_max_capacitance 10.0 [current_design]
+eco_parasitics 5_3_eco_before
 eco_report before
 lassign [eco_electrical] slew_bad cap_bad
-puts "ECO before slew violations $slew_bad capacitance violations $cap_bad"
+puts "ECO before slew missed $slew_bad capacitance missed $cap_bad"
 
 set setup_bad [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_bad  [expr {[sta::worst_slack_cmd min] < 0}]
@@ -93,12 +158,36 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 
+# SRAM outputs near their load limit. repair_design leaves them, since it
+# can't size the macro and buffers by the net's estimate, which misses a
+# routed detour (coef_odd A_DOUT[10], 62 fF of wire to one flop).
+set loaded_sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    sta::redirect_string_begin
+    report_net -corner slow -digits 5 $net_name
+    set report [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
+      error "ECO: no total capacitance for $net_name"
+    }
+    set load [expr {$high eq "" ? $low : $high}]
+    if {$load > $eco_sram_output_limit * $eco_sram_output_share} {
+      puts [format "ECO SRAM output %.4f pF at %s/%s" $load [$inst getName] [[$iterm getMTerm] getName]]
+      lappend loaded_sram_pins $iterm
+    }
+  }
+}
+
 # Antenna violations of the detailed wires, which global routing's estimate
 # did not see
 set antenna_bad [check_antennas]
 
 
-if {$setup_bad || $hold_bad || $slew_bad || $cap_bad || [llength $slow_clock_pins] || $antenna_bad} {
+if {$setup_bad || $hold_bad || $slew_bad || $cap_bad || [llength $slow_clock_pins] || [llength $loaded_sram_pins] || $antenna_bad} {
   # ---------------------------------------------------------------- snapshot
   remove_fillers
   set before {}
@@ -113,36 +202,27 @@ if {$setup_bad || $hold_bad || $slew_bad || $cap_bad || [llength $slow_clock_pin
   set master [[ord::get_db] findMaster $eco_clock_buffer]
   set count 0
   foreach pin $slow_clock_pins {
-    set name [get_full_name $pin]
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {[[$inst getBBox] yMin] - 8 * $dbu}]
-    if {[$box yMin] > [[$inst getBBox] yMin] + 5 * $dbu} {
-      set y [expr {[[$inst getBBox] yMax] + 8 * $dbu}]
-    }
-    set buffer [odb::dbInst_create $block $master eco_clock_buffer_$count]
-    set leaf [odb::dbNet_create $block eco_clock_net_$count]
-    $leaf setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf
-    $iterm connect $leaf
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "ECO clock buffer [$buffer getName] for $name at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+    eco_buffer_macro_pin $iterm $master eco_clock_buffer_$count eco_clock_net_$count CLOCK
+    incr count
+  }
+
+  # A buffer just outside the macro's edge, beside each loaded output,
+  # drives the output's loads
+  set master [[ord::get_db] findMaster $eco_sram_output_buffer]
+  set count 0
+  foreach iterm $loaded_sram_pins {
+    eco_buffer_macro_pin $iterm $master eco_sram_buffer_$count eco_sram_net_$count SIGNAL
     incr count
   }
   global_connect
   eco_parasitics 5_3_eco_before
 
   # Slew and capacitance limits first, against Liberty's values with the
-  # flow's margin, since the new wires are routed only after the repair
-  if {$slew_bad || $cap_bad} {
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  }
+  # flow's margin, since the new wires are routed only after the repair. It
+  # runs even with no miss, for nets that lie within the margin.
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   if {$hold_bad} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
   }
@@ -211,7 +291,7 @@ if {$setup_bad || $hold_bad || $slew_bad || $cap_bad || [llength $slow_clock_pin
   eco_extract $::env(FLOW_DIR)/5_3_eco.odb 5_3_eco_after
   eco_report after
   lassign [eco_electrical] slew_bad cap_bad
-  puts "ECO after slew violations $slew_bad capacitance violations $cap_bad"
+  puts "ECO after slew missed $slew_bad capacitance missed $cap_bad"
 } else {
   file copy -force $::env(FLOW_DIR)/5_2_route.odb $::env(FLOW_DIR)/5_3_eco.odb
 }
