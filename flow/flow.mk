@@ -11,6 +11,10 @@ export FLOW_DIR NUM_CORES
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 include flow/config.mk
 include $(PLATFORM_DIR)/config.mk
+# The platform appends its list to DONT_USE_CELLS, so a nested make, which
+# inherits the exported list, would double it and change the synthesis
+# stamp: the list is kept sorted and without repeats.
+export DONT_USE_CELLS := $(sort $(DONT_USE_CELLS))
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 ORFS_RESULTS = $(FLOW_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
