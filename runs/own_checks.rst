@@ -74,6 +74,16 @@ check printed and its exit status.
        s_axil_bready {s_axis_tdata[0]} ...``, ``Error: ... 61 ports
        without a port buffer``
      - 1 (openroad), 2 (make)
+   * - Port-buffer reach in the placement stage (flow/port_buffers.tcl,
+       check_port_buffers), run at commit eeb826c
+     - placed database of the release 1.0 build, whose four stream inputs
+       kept a long-wire buffer far from the pin
+     - ``PORTBUFFERS buffered 250 not held 0 beyond 100 um 4``,
+       ``PORTBUFFERS ports whose buffer stands beyond 100 um (um):
+       s_axis_tlast:911 {s_axis_tuser[10]:590} {s_axis_tuser[11]:672}
+       {s_axis_tuser[9]:325}``, ``Error: ... 4 port buffers stand beyond
+       100 um``
+     - 1 (openroad), 2 (make)
 
 3 Figures on estimated parasitics
 =================================
