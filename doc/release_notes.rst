@@ -1,12 +1,12 @@
 ..
    ===========================================================================
    release_notes.rst
-   ofdm_evm release 1.0 notes
+   ofdm_evm release notes
    ===========================================================================
 
-============================
-ofdm_evm release 1.0 notes
-============================
+========================
+ofdm_evm release notes
+========================
 
 1 Design
 ========
@@ -25,21 +25,47 @@ function is given in the design specification, its ports and registers
 in the interface datasheet, and what chip integration must do in the
 integration datasheet.
 
-2 Release
-=========
+2 Release 1.1
+=============
 
-Release 1.0 is commit 773ef78. Its build is that of commit 6d142fe, made
-once from a clean clone by ``make signoff``, and commit 773ef78 adds only
-the views of that build and removes the last pending rows. The release
-holds the RTL and its testbench, the constraints of both modes, the flow
-and sign-off configuration, and the hand-off views, which are listed in
-the integration datasheet, section 8. The run record "Release 1.0 build
-and run" gives the build and both sign-off runs in full.
+2.1 Contents
+------------
 
-3 Sign-off
-==========
+Release 1.1 is commit db0de2b. Its build is that of commit b537d17, made
+once from a clean clone by ``make signoff``, and commit db0de2b adds only
+the views of that build. The release holds the RTL and its testbench,
+the constraints of both modes, the flow and sign-off configuration, and
+the hand-off views, which are listed in the integration datasheet,
+section 8. The run record "Release 1.1 build and run" gives the build
+and both sign-off runs in full.
 
-The release run read the build at commit 773ef78 with ``signoff run
+2.2 Changes from release 1.0
+----------------------------
+
+The RTL, the constraints, the sign-off configuration and the pin
+positions are unchanged. The flow changed in three places:
+
+* The placement stage moves every port buffer that stands more than
+  100 um from its pin onto the pin, and stops on one that still stands
+  beyond 100 um. Release 1.0 had left four stream inputs (s_axis_tlast,
+  s_axis_tuser[9] to [11]) with a buffer up to 911 um from the pin, and
+  its Liberty views missed the block's own timing there by up to 28 ps.
+* The ECO stage reads its constraints after the extracted parasitics,
+  as sign-off does, reads slew and load misses from the worst pins, and
+  buffers every SRAM output loaded above 90% of its 64 fF limit. In the
+  release 1.1 build it found and buffered one SRAM output at 64.1 fF.
+* A nested make no longer doubles the list of cells that synthesis
+  must not use, so the own checks no longer rerun synthesis.
+
+The LEF changes only in the antenna data of s_axis_tlast, which lost the
+diffusion area of a diode, and the Liberty models carry the new
+database's arcs. Chip integration that read release 1.0 must take the
+new LEF and Liberty models.
+
+2.3 Sign-off
+------------
+
+The release run read the build at commit db0de2b with ``signoff run
 signoff/ofdm_evm.toml --release`` and ended:
 
 .. code-block:: text
@@ -51,7 +77,7 @@ and the project's own scripts, with the result of each on the release
 build.
 
 =============  ================================================  ===============
-Group          Checks                                            Release
+Group          Checks                                            Release 1.1
 =============  ================================================  ===============
 function       design, bench, coverage, mutants, gatesim         pass
 logic          size, equiv, rtl, structure, crossings            pass
@@ -62,41 +88,40 @@ timing         corners, parasitics, slack, clocks, electrical,   pass
                sdc, constrained, exceptions
 project        lock, rebuilt, goals, record                      pass
 own scripts    scan shift, four-state reset, idle power, clock   pass
-               arrival report, LEF against GDS
-own scripts    Liberty views against the block                   **fail** at
-                                                                 2 ports
-extra DRC      the kit's extra rules, once on the release GDS    pass, once
+               arrival report, LEF against GDS, Liberty views
+               against the block
+extra DRC      the kit's extra rules on the release GDS          running
 =============  ================================================  ===============
 
-The sign-off run inside ``make signoff`` failed rebuilt and electrical
-only because commit 6d142fe still held run 2's views and two pending
-rows that no longer matched a miss. Commit 773ef78 mends both.
+The sign-off run inside ``make signoff`` failed only the rebuilt check,
+because commit b537d17 still held the views of release 1.0. Commit
+db0de2b adds the new views.
 
-4 Figures
-=========
+2.4 Figures
+-----------
 
 The targets of the requirements are listed below against the figures of
 the release run.
 
 ==============================  ==================================  ==================================
-Target                          Required                            Release run
+Target                          Required                            Release 1.1
 ==============================  ==================================  ==================================
-Core clock, setup at slow       120 MHz (8.333 ns)                  +0.048 ns
+Core clock, setup at slow       120 MHz (8.333 ns)                  +0.054 ns
 Hold, every corner and mode     no negative slack                   +0.029 ns (fast)
 Host clock                      60 MHz (16.666 ns)                  met
-Scan shift                      25 MHz, eight chains                +4.397 ns setup, chains flushed
+Scan shift                      25 MHz, eight chains                +4.444 ns setup, chains flushed
 Throughput                      240 Mbins/s                         240.01 Mbins/s
 Coefficient pass                TREADY low at most 1,100 cycles     1,050 cycles
 Outline                         die at most 3,408,200 um2           3,408,169 um2, 58.0% utilization
 Routing                         Metal1 to Metal5, no overflow       0 violations, none above Metal5
-Electrical limits               Liberty's and the kit's             no miss
+Electrical limits               Liberty's and the kit's             no miss, worst load 56.57 of 64 fF
 Static IR drop                  3% per rail                         0.10% (1.24 mV)
-Idle power                      at most 15% of sustained            10.72%
+Idle power                      at most 15% of sustained            10.74%
 DRC, LVS, antennas              clean                               clean
 ==============================  ==================================  ==================================
 
-5 Listed weaknesses
-===================
+2.5 Listed weaknesses
+---------------------
 
 The weaknesses below are known and listed.
 
@@ -105,16 +130,16 @@ The weaknesses below are known and listed.
   clock gate on the inverted edge. Neither is seen at the ports by the
   testbench, no test was found that tells them apart from the design,
   and they stay listed.
-* The flow's ECO stage counts slew and load misses with OpenSTA's
-  counting commands, which miss an SRAM output over its Liberty limit
-  (run record "Closure on the second database", section 9). On the
-  release database the worst SRAM output carries 62.12 fF against its
-  64 fF limit, so nothing was missed there, but a later database can
-  carry a miss that the ECO does not repair.
-* Hold at the fast corner depends on the ECO's reroute of its own hold
-  buffers, which took most of the 0.04 ns repair margin in run 3.
+* The Liberty models of the stream ports (s_axis_*) read 16 to 17 ps
+  from the block's own slack at the slow corner, all in the same sense,
+  against the own check's 20 ps; every other port is within 10 ps. The
+  cause was not found.
+* Hold at the fast corner is +0.029 ns, at a stream input.
+* The stages before the ECO read their constraints before any
+  parasitics, so their port budgets may count from another register than
+  sign-off's. The ECO, which repairs last, reads them as sign-off does.
 * The everyday sign-off configuration leaves out the kit's extra DRC
-  rules. They passed once on the release GDS, in 2 h 27 min (section 3).
+  rules, which run on their own (section 2.3).
 * The Liberty models are nominal and carry no derates, and the
   shortest-path arc of each clocked output is marked in a way that
   OpenSTA reads. Other timers were not tried.
@@ -122,13 +147,19 @@ The weaknesses below are known and listed.
 The density rules of the kit's DRC were not checked on the block,
 because the flow inserts no metal fill and fill is left to the chip.
 
-6 Open items
-============
+2.6 Open items
+--------------
 
-Nothing is open at sign-off. The Liberty check of the views, one of the
-project's own checks, fails at s_axis_tlast (28.1 ps) and
-s_axis_tuser[11] (27.1 ps) against 20 ps at the slow corner. These
-ports, with s_axis_tuser[9] and [10], kept a long-wire buffer from global
-placement far from the pin, and the integration datasheet, section 8.4,
-tells chip integration what to allow for at them. The fix needs a rebuild
-from placement and is not in release 1.0.
+Nothing is open at sign-off or in the project's own checks.
+
+3 Release 1.0
+=============
+
+Release 1.0 was commit 773ef78, with the build of commit 6d142fe. Its
+release run ended ``SIGNOFF PASS ofdm_evm: 31 passed``, with setup
++0.048 ns, hold +0.029 ns, an idle ratio of 10.72% and the kit's extra
+DRC rules passed on its GDS in 2 h 27 min. One own check failed: the
+Liberty views were 28.1 ps (s_axis_tlast) and 27.1 ps (s_axis_tuser[11])
+from the block's own timing at the slow corner, against 20 ps, which
+release 1.1 mends (section 2.2). The run record "Release 1.0 build and
+run" gives that release in full.

@@ -578,3 +578,8 @@ build and run", section 4, gives the figures.
 The extra DRC rules, the idle-power ratio, the scan shift simulation,
 the four-state check, the clock report and the checks of the views on
 the release database are in the run record "Release 1.0 build and run".
+
+Release 1.1 puts the ECO change above into the flow and moves far port
+buffers to their pins in the placement stage. Its clean build passed
+sign-off and every own check, the Liberty check included (run record
+"Release 1.1 build and run").

@@ -215,6 +215,24 @@ stage does not give.
      - 0
      - 0
      - 1,930,822
+   * - release 1.1, global route
+     - b537d17
+     - global route (maximum RC estimate)
+     - -0.071
+     - -0.558
+     - +0.062
+     - 0
+     - \-
+     - 1,928,799
+   * - release 1.1, release run (record "Release 1.1 build and run")
+     - b537d17, read at db0de2b, RTL e8f4404
+     - GDS and views, whole sign-off run with --release, SIGNOFF PASS
+     - +0.054
+     - 0.000
+     - 0.029
+     - 0
+     - 0
+     - 1,930,110
 
 The records of the runs that decided something are listed below, with
 the record of the project's own checks failing on bad inputs.
@@ -232,6 +250,7 @@ Own checks failing on bad inputs         own_checks.rst
 Idle and sustained power                 idle_power.rst
 Closure on the second database           closure.rst
 Release 1.0 build and run                release_1_0.rst
+Release 1.1 build and run                release_1_1.rst
 =======================================  ==================
 
 runs/signoff.csv is written by ``signoff run signoff/ofdm_evm.toml
