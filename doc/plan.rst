@@ -462,8 +462,10 @@ also holds the first data beat until the phasor is ready.
 The coefficient pass holds TREADY low from the edge that accepts the
 last beat of the Nth reference symbol. The last term reaches the
 estimate SRAM at L12 (12 cycles), the pass issues 1,024 reads, and its
-pipeline writes the last coefficient 12 cycles after the last read. The
-bench measures 1,050 cycles against the 1,100 allowed.
+pipeline writes the last coefficient 12 cycles after the last read.
+With the registered start pulse out of ingress and the registered TREADY
+back in it, TREADY is low for exactly 1,050 cycles, whatever N, against
+the 1,100 allowed. The bench checks every pass against both figures.
 
 4.5 Clock gating
 ----------------

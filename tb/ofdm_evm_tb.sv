@@ -46,6 +46,8 @@ module ofdm_evm_tb;
   localparam logic [1:0] NO_RESPONSE = 2'b11;
 
   localparam int PASS_LIMIT   = 1100;
+  // TREADY low cycles of every coefficient pass (specification, section 4.4)
+  localparam int PASS_CYCLES  = 1050;
   localparam int CLEAR_CYCLES = 512;
   localparam int PILOT_GAP    = 40;
   localparam int FIFO_RECORDS = 4;
@@ -484,6 +486,10 @@ module ofdm_evm_tb;
         run_results++;
         if (run_after_reference && run_low > 100) begin
           pass_count++;
+          if (pass_checks && run_low != PASS_CYCLES) begin
+            fail($sformatf("TREADY low %0d cycles after a reference symbol, not %0d",
+                           run_low, PASS_CYCLES));
+          end
           if (run_low > pass_longest) begin
             pass_longest = run_low;
           end
