@@ -125,11 +125,14 @@ DRC, LVS, antennas              clean                               clean
 
 The weaknesses below are known and listed.
 
-* Two mutants survive sign-off's mutant check. Mutant 11 is a redundant
-  host_access read request, and mutant 14 clocks the coefficient pass's
-  clock gate on the inverted edge. Neither is seen at the ports by the
-  testbench, no test was found that tells them apart from the design,
-  and they stay listed.
+* Two mutants survive sign-off's mutant check of the release. Mutant 11
+  is a redundant host_access read request of the estimate memory during
+  a histogram read, whose answer is not selected; it is not seen at the
+  ports by the testbench, and no test was found that tells it apart.
+  Mutant 14 clocks the coefficient pass's clock gate on the inverted
+  edge and shortens the pass by one cycle. The testbench of commit
+  4c9b87c, after the release, checks the pass's exact length of 1,050
+  cycles (design specification, section 4.4) and catches it.
 * The Liberty models of the stream ports (s_axis_*) read 16 to 17 ps
   from the block's own slack at the slow corner, all in the same sense,
   against the own check's 20 ps; every other port is within 10 ps. The

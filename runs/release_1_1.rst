@@ -294,3 +294,27 @@ from the release clone, and had not ended when this record was written.
 On release 1.0 they passed in 8,791 seconds.
 
 The density rules were not run, as the flow inserts no fill.
+
+7 After the release
+===================
+
+Mutant 14 of sign-off's mutant check clocks the coefficient pass's clock
+gate on the inverted edge, and survived in both releases. A bench run of
+the RTL with clk inverted at g_pass (``signoff run --only bench`` in a
+scratch clone) passed every test and measured a coefficient pass of
+1,049 cycles instead of 1,050: the pass runs half a cycle early and
+releases TREADY one cycle sooner. Commit 4c9b87c gives the pass's exact
+length in the design specification's section 4.4 and makes the bench
+fail any pass of another length. On the design the bench passed its 16
+items; on that RTL it failed:
+
+.. code-block:: text
+
+   fail run/test=modulation: BENCH FAIL: 3 errors in test modulation, after: ERROR at 18053.4 ns: TREADY low 1049 cycles after a reference symbol, not 1050
+
+CI at commit 4c9b87c (``bash .ci/run`` in a clean clone with an empty
+HOME, 02:32 to 02:52 UTC, exit status 0) ran ``signoff run --only lock,design,bench,mutants,coverage``:
+mutant 14 was caught (test backpressure), and the mutant figure rose to
+96.7% (29 of 30 caught), with mutant 11 the one survivor. Coverage was
+unchanged (98.4% lines, 97.8% branches). The bench change is not part
+of the release 1.1 commit, whose release run used the earlier bench.

@@ -49,7 +49,7 @@ db0de2b (RTL e8f4404). Both sign-off runs of the release, the one inside
 | DRC, LVS, antennas | clean | drc passed (main rules, density not checked), lvs passed, antenna passed; the kit's extra DRC rules passed once on the release 1.0 GDS and were not run on this one | release run, db0de2b |
 | Equivalence, structure, crossings, rtl | pass | all pass on the final netlist | release run, db0de2b |
 | Coverage | 90% lines and branches | 98.4% lines, 97.8% branches | release run, db0de2b |
-| Mutants | 85% and 70% | 93.3% and 100%, with two survivors (section 2.3) | release run, db0de2b |
+| Mutants | 85% and 70% | 93.3% and 100% at the release, with two survivors; 96.7% and 100% with the bench of commit 4c9b87c, which catches mutant 14, one survivor (section 2.3) | release run, db0de2b; CI run of 4c9b87c (`signoff run --only lock,design,bench,mutants,coverage`) |
 | Gate-level simulation | pass | 24 of 24 items | release run, db0de2b |
 | Hand-off views | LEF, Liberty, netlist, SPEF, SDC | built by `make views`; rebuilt check passed against views/; LEF against GDS passed; Liberty against the flat block passed, every port within 20 ps (worst 17.2 ps, stream ports at slow, section 2.3) | release run and `make signoff`, b537d17 |
 
@@ -82,10 +82,16 @@ Nothing is open at sign-off or in the project's own checks.
 
 ### 2.3 Listed weaknesses
 
-- Two mutants survive sign-off's mutant check. Mutant 11 is a redundant
-  host_access read request, and mutant 14 clocks the coefficient pass's
-  clock gate on the inverted edge. Neither is seen at the ports by the
-  bench, no test was found that tells them apart, and they stay listed.
+- One mutant survives sign-off's mutant check: mutant 11, a redundant
+  host_access read request of the estimate memory during a histogram
+  read, whose answer is not selected. It is not seen at the ports by the
+  bench, no test was found that tells it apart, and it stays listed.
+  Mutant 14, which clocks the coefficient pass's clock gate on the
+  inverted edge, survived in release 1.1 too; it shortens the pass by one
+  cycle (1,049 instead of 1,050), and the bench of commit 4c9b87c, which
+  checks the pass's exact length as the specification's section 4.4 now
+  gives it, catches it (test backpressure). That bench is not part of
+  the release 1.1 commit.
 - The Liberty models of the stream ports (s_axis_*) read 16 to 17 ps
   from the flat block's slack at the slow corner, in both modes and in
   the same sense at every such port, against the check's 20 ps; the
