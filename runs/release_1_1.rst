@@ -277,8 +277,18 @@ The flow-timing report gave the figures below, which equal sign-off's
 At the slow corner the Liberty models of all stream ports read 16 to
 17 ps from the block's own timing, in the same sense at each, as if the
 model clocked the ingress registers about 17 ps earlier. This is inside
-the check's 20 ps, but the other ports agree within 10.5 ps, and the
-cause was not found.
+the check's 20 ps, but the other ports agree within 10.5 ps. A read of
+the final database's clock net shows the clk pin driving two loads:
+delaybuf_47_clk, 65 um from the pin, with the 168 ingress registers and
+the core reset synchronizer behind it, and clkbuf_0_clk, 930 um away,
+with every other clk register. The models are written with no driver
+at clk and the block's own timing assumes an sg13g2_buf_8, so the near
+branch's edge likely differs most; behind delaybuf_47_clk the ingress
+branch runs through eleven more delay buffers before its tree. That
+cause was not tested: one session that set ``set_drive 0`` on clk after
+the constraints left the clock arrival at u_ingress/beat_pilot unchanged
+(2.6665 ns at slow), so the driving cell had not been taken off, and no
+model was written with the driver.
 
 The placement check of port buffers (check_port_buffers) was seen to
 fail on the release 1.0 placement (run record "Own checks failing on

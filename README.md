@@ -95,7 +95,12 @@ Nothing is open at sign-off or in the project's own checks.
 - The Liberty models of the stream ports (s_axis_*) read 16 to 17 ps
   from the flat block's slack at the slow corner, in both modes and in
   the same sense at every such port, against the check's 20 ps; the
-  other ports are within 10 ps. The cause was not found.
+  other ports are within 10.5 ps. The 168 ingress registers behind those
+  ports hang on delaybuf_47_clk, 65 um from the clk pin, while every
+  other clk register is behind clkbuf_0_clk, 930 um away on the same
+  port net. The models are written with no driver at clk and the flat
+  block with the assumed sg13g2_buf_8, which likely sets the near
+  branch's edge apart; this was not tested.
 - Hold at the fast corner is +0.029 ns at a stream input
   (s_axis_tuser[8]), with the ECO's repair margin of 0.04 ns.
 - The stages before the ECO read their constraints before any
