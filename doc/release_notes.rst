@@ -137,8 +137,7 @@ The weaknesses below are known and listed.
   from the block's own slack at the slow corner, all in the same sense,
   against the own check's 20 ps; every other port is within 10.5 ps.
   Their registers hang on a clock branch next to the clk pin (integration
-  datasheet, section 8.4), which is the likely cause; it was not
-  tested.
+  datasheet, section 8.4); the cause was not found.
 * Hold at the fast corner is +0.029 ns, at a stream input.
 * The stages before the ECO read their constraints before any
   parasitics, so their port budgets may count from another register than

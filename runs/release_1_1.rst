@@ -285,10 +285,22 @@ with every other clk register. The models are written with no driver
 at clk and the block's own timing assumes an sg13g2_buf_8, so the near
 branch's edge likely differs most; behind delaybuf_47_clk the ingress
 branch runs through eleven more delay buffers before its tree. That
-cause was not tested: one session that set ``set_drive 0`` on clk after
-the constraints left the clock arrival at u_ingress/beat_pilot unchanged
-(2.6665 ns at slow), so the driving cell had not been taken off, and no
-model was written with the driver.
+cause is not proven. A session of the final database at slow, with the
+constraints read once as they are and once without the clocks' driving
+cell, gave the clock arrivals below:
+
+.. code-block:: text
+
+   with sg13g2_buf_8 at clk:  ingress 2.6665  record 2.3496  host 0.9699 ns
+   without a driving cell:    ingress 3.0134  record 2.6841  host 1.1639 ns
+
+(u_ingress/beat_pilot, u_record/count[0] and u_host/irq_enable[0]). The
+ingress register moved 12.4 ps against the record register, which shows
+the near branch's sensitivity to the driver, but in the other direction
+from the models' offset, and both arrivals moved by about 0.34 ns, which
+the models' insertion delays do not show. The offset therefore has a
+cause that these runs do not explain, and no model was written with the
+driver.
 
 The placement check of port buffers (check_port_buffers) was seen to
 fail on the release 1.0 placement (run record "Own checks failing on

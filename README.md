@@ -99,8 +99,10 @@ Nothing is open at sign-off or in the project's own checks.
   ports hang on delaybuf_47_clk, 65 um from the clk pin, while every
   other clk register is behind clkbuf_0_clk, 930 um away on the same
   port net. The models are written with no driver at clk and the flat
-  block with the assumed sg13g2_buf_8, which likely sets the near
-  branch's edge apart; this was not tested.
+  block with the assumed sg13g2_buf_8. A run without the driving cell
+  moved the ingress branch 12.4 ps against the others, but in the other
+  direction, so the cause is not found (run record "Release 1.1 build
+  and run", section 6).
 - Hold at the fast corner is +0.029 ns at a stream input
   (s_axis_tuser[8]), with the ECO's repair margin of 0.04 ns.
 - The stages before the ECO read their constraints before any
