@@ -90,7 +90,7 @@ project        lock, rebuilt, goals, record                      pass
 own scripts    scan shift, four-state reset, idle power, clock   pass
                arrival report, LEF against GDS, Liberty views
                against the block
-extra DRC      the kit's extra rules on the release GDS          running
+extra DRC      the kit's extra rules on the release GDS          pass, once
 =============  ================================================  ===============
 
 The sign-off run inside ``make signoff`` failed only the rebuilt check,
@@ -143,7 +143,8 @@ The weaknesses below are known and listed.
   parasitics, so their port budgets may count from another register than
   sign-off's. The ECO, which repairs last, reads them as sign-off does.
 * The everyday sign-off configuration leaves out the kit's extra DRC
-  rules, which run on their own (section 2.3).
+  rules, which run on their own. They passed once on the release 1.1
+  GDS, in 2 h 23 min.
 * The Liberty models are nominal and carry no derates, and the
   shortest-path arc of each clocked output is marked in a way that
   OpenSTA reads. Other timers were not tried.

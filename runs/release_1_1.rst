@@ -310,10 +310,16 @@ analysis and buffering on the release 1.0 routed database, stopped
 before legalization, were made before the build; neither is part of the
 release.
 
-The kit's extra DRC rules were started on the release 1.1 GDS at 01:46
-UTC, with ``signoff run signoff/ofdm_evm_extra_drc.toml --only drc -j 2``
-from the release clone, and had not ended when this record was written.
-On release 1.0 they passed in 8,791 seconds.
+The kit's extra DRC rules ran once on the release 1.1 GDS, with
+``signoff run signoff/ofdm_evm_extra_drc.toml --only drc -j 2`` from the
+release clone, from 01:46 to 04:09 UTC (8,595 seconds, beside the other
+runs of this record), and passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8595 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
 
 The density rules were not run, as the flow inserts no fill.
 

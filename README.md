@@ -46,7 +46,7 @@ db0de2b (RTL e8f4404). Both sign-off runs of the release, the one inside
 | Static IR drop | 3% per rail | 0.10% (VDD 1.24 mV, VSS 1.07 mV), fed at the 580 VDD and 600 VSS points of the chip's TopMetal2 straps | release run, db0de2b |
 | Power, workload | no limit | 70.06 mW (25.21 mW in the SRAMs, 15.14 mW clock) | release run, db0de2b |
 | Idle power | at most 15% of sustained | 10.74% (standard cells 4.81 of 44.80 mW, typical corner, extracted wires; the clock tree is 3.57 mW of the idle figure) | `make signoff` (tests/idle_power.sh), b537d17 |
-| DRC, LVS, antennas | clean | drc passed (main rules, density not checked), lvs passed, antenna passed; the kit's extra DRC rules passed once on the release 1.0 GDS and were not run on this one | release run, db0de2b |
+| DRC, LVS, antennas | clean | drc passed (main rules, density not checked), lvs passed, antenna passed; the kit's extra DRC rules passed once on the same GDS (2 h 23 min) | release run, db0de2b; extra rules by signoff/ofdm_evm_extra_drc.toml on the build of b537d17 |
 | Equivalence, structure, crossings, rtl | pass | all pass on the final netlist | release run, db0de2b |
 | Coverage | 90% lines and branches | 98.4% lines, 97.8% branches | release run, db0de2b |
 | Mutants | 85% and 70% | 93.3% and 100% at the release, with two survivors; 96.7% and 100% with the bench of commit 4c9b87c, which catches mutant 14, one survivor (section 2.3) | release run, db0de2b; CI run of 4c9b87c (`signoff run --only lock,design,bench,mutants,coverage`) |
@@ -120,8 +120,8 @@ Nothing is open at sign-off or in the project's own checks.
   17 minutes).
 - The everyday sign-off configuration leaves out the kit's extra DRC
   rules (signoff/ofdm_evm.toml, [decks]). signoff/ofdm_evm_extra_drc.toml
-  runs them on their own; they passed on the release 1.0 GDS in 2 h 27
-  min and were not run on the release 1.1 GDS.
+  runs them on their own; they passed on the release 1.1 GDS in 2 h 23
+  min (and on the release 1.0 GDS in 2 h 27 min).
 - The Liberty models carry no derates (write_timing_model ignores them),
   and the shortest-path arc of each clocked output is marked in a way
   that OpenSTA reads. Other timers were not tried.
