@@ -57,6 +57,10 @@ export TRACK_PITCH_X     = 0.48
 export TRACK_PITCH_Y     = 0.42
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# The clock tree's inner nets route on the two upper layers, which have a
+# quarter of the resistance of Metal2 and Metal3; leaf nets keep the signal
+# layers (runs/clock_power.rst).
+export CLOCK_ROUTING_LAYERS = Metal4-Metal5
 export IO_PLACER_H       = Metal3
 export IO_PLACER_V       = Metal2
 
@@ -88,8 +92,14 @@ export CAP_MARGIN           = 20
 # ------------------------------------------------------------------ clock tree
 export CTS_CLUSTER_SIZE  = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE  = 100
+# Buffers 300 um apart on the inner levels, sg13g2_buf_16 there and
+# sg13g2_buf_8 at the leaf clusters. Release 1.1 had 100 um and buf_16
+# everywhere: its registers saw the clock 2.18 ns after the pin, and the tree
+# drew 15.3 mW (runs/clock_power.rst).
+export CTS_BUF_DISTANCE  = 300
 export CTS_BUF_CELL      = sg13g2_buf_8
+export CTS_TREE_BUF      = sg13g2_buf_16
+export CTS_SINK_BUF      = sg13g2_buf_8
 
 # ------------------------------------------------------------------ routing and finish
 export FILL_CELLS     = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -12,11 +12,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # ------------------------------------------------------------------ trees
 # Liberty's fanout limit of 8 binds the tree too, leaves and root alike.
+# Inner levels take CTS_TREE_BUF and leaf clusters CTS_SINK_BUF. The builder
+# adds no dummy loads: in release 1.1 it hung 223 of them on the tree, each
+# switching at the clock rate and driving nothing (runs/clock_power.rst).
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -root_buf $::env(CTS_BUF_CELL) \
+  -buf_list $::env(CTS_TREE_BUF) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUF) \
+  -dont_use_dummy_load \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
@@ -115,7 +121,11 @@ foreach net [$block getNets] {
 }
 
 # ------------------------------------------------------------------ constraints on the tree
-# Port budgets count from the registers' mean clock arrival, which exists only now.
+# Port budgets count from the registers' mean clock arrival, which exists only
+# now, and only with the tree's wires: the constraints are read after the
+# estimate, as sign-off reads them after extraction, and the estimate is made
+# again, since a load set after parasitics is timed wrongly until then.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc

@@ -5,7 +5,7 @@
 source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/5_1_global_route.odb
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock $layers
+set_routing_layers -signal $layers -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # Decaps go in before the router, which then keeps Metal1 clear of them.
 # The narrowest gaps take plain fill, since no decap is one or two sites.

@@ -32,7 +32,7 @@ read_db $::env(FLOW_DIR)/5_2_route.odb
 source flow/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock $layers
+set_routing_layers -signal $layers -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)

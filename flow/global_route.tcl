@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------ route
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock $layers
+set_routing_layers -signal $layers -clock $::env(CLOCK_ROUTING_LAYERS)
 # Routing holds back more of Metal2 and Metal3, where the cells' pins are
 # reached, and less above.
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
@@ -25,7 +25,14 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(FLOW_DIR)/logs/5_1_congestion.rpt
 
 # ------------------------------------------------------------------ repair
+# The port budgets count from the mean clock arrival, so the constraints are
+# read again once the routed wires are estimated, and the estimate is made
+# again after them.
 global_route -start_incremental
+estimate_parasitics -global_routing
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
