@@ -7,8 +7,8 @@ PYTHON  ?= /usr/bin/python3
 CONFIG  ?= signoff/ofdm_evm.toml
 OUT     ?= build
 
-.PHONY: all ci model-test cases bench xcheck scan-shift idle-power clock-report flow-timing signoff layout-image \
-        check-lef check-liberty check-views
+.PHONY: all ci model-test cases bench xcheck scan-shift idle-power clock-report clock-tree-report flow-timing \
+        signoff layout-image check-lef check-liberty check-views
 
 all: ci
 
@@ -45,6 +45,19 @@ clock-report: $(FLOW_DIR)/6_final.odb
 	  CLOCK_REPORT=$(OUT)/own_checks/clock_report.txt \
 	  PORT_WINDOW=$(PORT_WINDOW) $(OPENROAD) -log $(OUT)/own_checks/clock_report.log flow/clock_report.tcl
 	cat $(OUT)/own_checks/clock_report.txt
+
+# The trees themselves: cells by role, levels with their wire, gated branches,
+# delay buffers and the hold cells between the clocks (runs/clock_power.rst).
+clock-tree-report: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(OUT)/own_checks
+	CLOCK_ODB=$< CLOCK_SPEF_SLOW=$(FLOW_DIR)/6_final_slow.spef CLOCK_SPEF_FAST=$(FLOW_DIR)/6_final_fast.spef \
+	  CLOCK_TREE_DUMP=$(OUT)/own_checks/clock_tree.dump \
+	  $(OPENROAD) -log $(OUT)/own_checks/clock_tree.log flow/clock_tree_report.tcl
+	openroad -python -exit -log $(OUT)/own_checks/clock_wire.log flow/clock_wire_length.py $< \
+	  $(OUT)/own_checks/clock_wire.txt
+	python3 flow/clock_tree_summary.py $(OUT)/own_checks/clock_tree.dump $(OUT)/own_checks/clock_wire.txt \
+	  > $(OUT)/own_checks/clock_tree.txt
+	cat $(OUT)/own_checks/clock_tree.txt
 
 # The flow's own timing of the final database in each signed-off mode and
 # corner, with the scaled extraction, for comparison with sign-off's figures.
