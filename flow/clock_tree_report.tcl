@@ -95,7 +95,14 @@ foreach port {clk aclk} {
 # ------------------------------------------------------------------ the two clocks
 # A hold cell counts against a pair of clocks when a hold path between them
 # runs through it.
-set hold_cells [get_cells -quiet hold*]
+# Hold cells are those that repair_timing names hold<number>, in any module
+# (the database is flat, and a name keeps its module path).
+set hold_cells {}
+foreach inst [get_cells -quiet *hold*] {
+  if {[regexp {(^|/)hold[0-9]+$} [get_full_name $inst]]} {
+    lappend hold_cells $inst
+  }
+}
 set counts {aclk-clk 0 clk-aclk 0}
 foreach inst $hold_cells {
   set output [get_pins -of_objects $inst -filter "direction == output"]
