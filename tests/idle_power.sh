@@ -93,7 +93,18 @@ for window in sustained idle; do
     echo "no activity dump for the $window window"
     exit 1
   fi
-  sed -e '/^ *\$scope module/{s/\[/\\[/g;s/\]/\\]/g}' "$out/$window.raw.vcd" > "$out/$window.vcd"
+  # OpenSTA reads a vector's value as a 64-bit integer and stops (stoll) on
+  # a wider one with a high bit set, as the bench's 84-bit source_beat
+  # holds in the idle window of the release 1.2 run. Vectors wider than 64
+  # bits lie only in the bench, outside the block's scope, whose pins alone
+  # are annotated, so their declarations and values are left out.
+  touch "$out/wide_$window.txt"
+  sed -e '/^ *\$scope module/{s/\[/\\[/g;s/\]/\\]/g}' "$out/$window.raw.vcd" | awk -v list="$out/wide_$window.txt" -v definitions=1 '
+    definitions && $1 == "$var" && $3 + 0 > 64 { wide[$4] = 1; print $5, $3 > list; next }
+    $1 == "$enddefinitions" { definitions = 0 }
+    !definitions && /^b/ && ($2 in wide) { next }
+    { print }' > "$out/$window.vcd"
+  echo "$window window: $(wc -l < "$out/wide_$window.txt") bench vectors wider than 64 bits left out"
   rm "$out/$window.raw.vcd"
 done
 
