@@ -93,18 +93,19 @@ for window in sustained idle; do
     echo "no activity dump for the $window window"
     exit 1
   fi
-  # OpenSTA reads a vector's value as a 64-bit integer and stops (stoll) on
-  # a wider one with a high bit set, as the bench's 84-bit source_beat
-  # holds in the idle window of the release 1.2 run. Vectors wider than 64
-  # bits lie only in the bench, outside the block's scope, whose pins alone
-  # are annotated, so their declarations and values are left out.
+  # OpenSTA's read_vcd stopped (stoll) on the release 1.2 netlist's dumps,
+  # on the real variables (time_a, time_b) of the SRAM models' behavioural
+  # cores; the bench's 84-bit source_beat is wider than the 64 bits it reads
+  # a vector into. Neither is a pin of the block, whose pins alone are
+  # annotated, so real variables and vectors wider than 64 bits are left
+  # out, declarations and values, and listed.
   touch "$out/wide_$window.txt"
   sed -e '/^ *\$scope module/{s/\[/\\[/g;s/\]/\\]/g}' "$out/$window.raw.vcd" | awk -v list="$out/wide_$window.txt" -v definitions=1 '
-    definitions && $1 == "$var" && $3 + 0 > 64 { wide[$4] = 1; print $5, $3 > list; next }
+    definitions && $1 == "$var" && ($2 == "real" || $3 + 0 > 64) { wide[$4] = 1; print $5, $2, $3 > list; next }
     $1 == "$enddefinitions" { definitions = 0 }
-    !definitions && /^b/ && ($2 in wide) { next }
+    !definitions && /^[br]/ && ($2 in wide) { next }
     { print }' > "$out/$window.vcd"
-  echo "$window window: $(wc -l < "$out/wide_$window.txt") bench vectors wider than 64 bits left out"
+  echo "$window window: $(wc -l < "$out/wide_$window.txt") real variables and vectors wider than 64 bits left out"
   rm "$out/$window.raw.vcd"
 done
 
