@@ -92,6 +92,10 @@ export CAP_MARGIN           = 20
 # ------------------------------------------------------------------ clock tree
 export CTS_CLUSTER_SIZE  = 8
 export CTS_CLUSTER_DIAMETER = 60
+# After the tree is built, a register farther than this (um) from its leaf
+# buffer moves to a nearer leaf of the same tree and depth, and one on an
+# inner level to a leaf within this reach (flow/cts.tcl, runs/clock_power.rst).
+export CTS_FAR_SINK = 200
 # Buffers 300 um apart on the inner levels, sg13g2_buf_16 there and
 # sg13g2_buf_8 at the leaf clusters. Release 1.1 had 100 um and buf_16
 # everywhere: its registers saw the clock 2.18 ns after the pin, and the tree

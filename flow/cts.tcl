@@ -108,6 +108,150 @@ foreach net [$block getNets] {
     puts "CTS split [$net getName]: [llength $members] of [llength $loads] loads to [$copy getName]"
   }
 }
+# ------------------------------------------------------------------ sinks at the wrong place
+# The builder hangs some registers on a leaf buffer far away while another
+# leaf of the same tree and level, with room under the fanout limit, stands
+# near them (u_ingress/beat_pilot: 670 um from its own leaf buffer, 30 um
+# from another), and hangs others on an inner level, where they see the
+# clock one or more buffers before the rest of their branch (u_lane0's, up
+# to 0.3 ns early). A tree here is every net below one clock gate or port,
+# through buffers only, and a leaf net one that drives only registers.
+# - A register more than CTS_FAR_SINK um from its leaf driver moves to the
+#   nearest leaf net of the same tree and depth with fewer than 8 loads, if
+#   that driver is at most half as far.
+# - A register on a net that also drives buffers moves to the nearest leaf
+#   net of its tree at the tree's usual leaf depth with fewer than 8 loads,
+#   if that driver is within CTS_FAR_SINK um.
+# Each register keeps its clock and its gate; only its leaf buffer changes.
+proc sink_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {return [$iterm getInst]}
+  }
+  return ""
+}
+proc sink_is_buffer {inst} {
+  expr {$inst ne "" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}
+}
+# A register here is a flop: a clock gate, which drives a clock net, is not.
+proc sink_is_register {inst} {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} {return 0}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {return 0}
+  }
+  return 1
+}
+proc sink_distance {inst driver} {
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] dx dy
+  expr {abs($x - $dx) + abs($y - $dy)}
+}
+# Root net and depth (buffers between the root and the net) of a clock net
+proc sink_root {net} {
+  set depth 0
+  set driver [sink_driver $net]
+  while {[sink_is_buffer $driver]} {
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {set input [$iterm getNet]}
+    }
+    if {$input eq ""} break
+    set net $input
+    set driver [sink_driver $net]
+    incr depth
+  }
+  list [$net getName] $depth
+}
+set far_bound [expr {int($::env(CTS_FAR_SINK) * [$block getDbUnitsPerMicron])}]
+set leaf_nets {}
+set mixed_nets {}
+set leaf_depths {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [sink_driver $net]
+  if {![sink_is_buffer $driver]} continue
+  set registers 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[sink_is_register [$iterm getInst]]} {incr registers} else {incr others}
+  }
+  if {$registers == 0} continue
+  lassign [sink_root $net] root depth
+  if {$others == 0} {
+    dict lappend leaf_nets $root [list $net $driver $depth]
+    dict incr leaf_depths "$root $depth"
+  } else {
+    lappend mixed_nets [list $net $driver $root $depth]
+  }
+}
+# The usual leaf depth of each tree
+set usual_depth {}
+dict for {key count} $leaf_depths {
+  lassign $key root depth
+  if {![dict exists $usual_depth $root] || $count > [lindex [dict get $usual_depth $root] 1]} {
+    dict set usual_depth $root [list $depth $count]
+  }
+}
+proc sink_nearest {inst candidates depth limit exclude fanout_limit} {
+  set best ""
+  set best_distance $limit
+  foreach candidate $candidates {
+    lassign $candidate net driver net_depth
+    if {$net eq $exclude || $net_depth != $depth} continue
+    if {[$net getITermCount] - 1 >= $fanout_limit} continue
+    set distance [sink_distance $inst $driver]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
+}
+set far_moved 0
+dict for {root members} $leaf_nets {
+  foreach member $members {
+    lassign $member net driver depth
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set here [sink_distance $inst $driver]
+      if {$here <= $far_bound} continue
+      lassign [sink_nearest $inst $members $depth [expr {$here / 2}] $net $fanout_limit] best distance
+      if {$best eq ""} {
+        puts "CTS far sink [$inst getName]: [expr {$here / 1000.0}] um from [$driver getName], no nearer leaf"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr far_moved
+      puts "CTS far sink [$inst getName]: [expr {$here / 1000.0}] um from [$driver getName] to [$best getName], [expr {$distance / 1000.0}] um"
+    }
+  }
+}
+set inner_moved 0
+foreach mixed $mixed_nets {
+  lassign $mixed net driver root depth
+  if {![dict exists $leaf_nets $root]} continue
+  set target [lindex [dict get $usual_depth $root] 0]
+  if {$target <= $depth} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![sink_is_register $inst]} continue
+    lassign [sink_nearest $inst [dict get $leaf_nets $root] $target [expr {$far_bound + 1}] "" $fanout_limit] best distance
+    if {$best eq ""} {
+      puts "CTS inner sink [$inst getName] on [$net getName]: no leaf within reach"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr inner_moved
+    puts "CTS inner sink [$inst getName]: [$net getName] (depth $depth) to [$best getName] (depth $target), [expr {$distance / 1000.0}] um"
+  }
+}
+puts "CTS sinks moved: $far_moved far, $inner_moved from inner levels"
+
 global_connect
 detailed_placement
 
