@@ -4,7 +4,7 @@
 
 source flow/libraries.tcl
 source flow/port_buffers.tcl
-read_db $::env(FLOW_DIR)/5_3_eco.odb
+read_db $::env(FLOW_DIR)/5_4_hold.odb
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
