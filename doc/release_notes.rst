@@ -25,10 +25,135 @@ function is given in the design specification, its ports and registers
 in the interface datasheet, and what chip integration must do in the
 integration datasheet.
 
-2 Release 1.1
+2 Release 1.2
 =============
 
 2.1 Contents
+------------
+
+Release 1.2 is commit 8e11d71. Its build is that of commit 6e9ef60, made
+once from a clean clone by ``make signoff``. Commit 8e11d71 adds the views
+of that build (its Liberty models rebuilt with the new insertion-delay
+header of commit 02c9b32, by the view step alone), the sign-off record of
+that build, and a filter of the idle-power dumps; no flow stage changed
+after commit 6e9ef60. The release holds the RTL and its testbench, the
+constraints of both modes, the flow and sign-off configuration, and the
+hand-off views, which are listed in the integration datasheet, section 8.
+The run records "Release 1.2 build and run" and "Clock-network power and
+latency" give the build, the sign-off runs and the clock work in full.
+
+2.2 Changes from release 1.1
+----------------------------
+
+The RTL, the bench and its cases, the constraints, the sign-off
+configuration, the outline and the pin positions are unchanged. The
+clock tree is new:
+
+* The tree builder places inner buffers 300 um apart instead of 100,
+  uses sg13g2_buf_8 at the leaf clusters instead of sg13g2_buf_16, and
+  hangs no dummy loads on the tree (release 1.1 had 223).
+* The tree's inner nets route on Metal4 and Metal5, and every stage
+  estimates clock wires with those layers' values, so that the builder
+  balances against the wires that routing gives.
+* The tree stage and global routing read their constraints after the
+  parasitics estimate, as sign-off does.
+
+The clock network draws 9.79 mW in the workload instead of 15.30 mW, the
+idle standard cells 3.41 mW instead of 4.81 mW, and clk reaches its
+registers 1.692 ns after the pin at slow instead of 2.177 ns (0.741 ns
+instead of 0.996 at fast). The block holds 641 hold cells instead of
+1,185, and 62,091 placed cells instead of 63,037.
+
+For chip integration: the Liberty models' headers now give each clock's
+insertion delay as the arrival at the register from which the port
+budgets count (aclk 0.6471 ns at slow, 0.4175 typical, 0.2922 fast; clk
+1.5818, 1.0306, 0.7110 ns, all from the pin without a driver). The chip's
+tree must be balanced to these figures; the integration datasheet,
+section 3.2, gives them. The LEF is unchanged. The clock pins load the
+chip's tree a little less (slow model: clk 127.9 fF instead of 136.0,
+aclk 61.3 fF instead of 68.4), and the clk-to-aclk relation at the pins
+is unchanged.
+
+2.3 Sign-off
+------------
+
+RELEASE_NOTES_SIGNOFF
+
+2.4 Figures
+-----------
+
+==============================  ==================================  ====================  ====================
+Target                          Required                            Release 1.2           Release 1.1
+==============================  ==================================  ====================  ====================
+Core clock, setup at slow       120 MHz (8.333 ns)                  +0.100 ns             +0.054 ns
+Hold, every corner and mode     no negative slack                   +0.036 ns (fast)      +0.029 ns (fast)
+Host clock                      60 MHz (16.666 ns)                  met                   met
+Scan shift                      25 MHz, eight chains                +4.854 ns setup       +4.444 ns setup
+Throughput                      240 Mbins/s                         240.01 Mbins/s        240.01 Mbins/s
+Coefficient pass                TREADY low at most 1,100 cycles     1,050 cycles          1,050 cycles
+Outline                         die at most 3,408,200 um2           3,408,169 um2         3,408,169 um2
+Routing                         Metal1 to Metal5, no overflow       0 violations          0 violations
+Electrical limits               Liberty's and the kit's             no miss               no miss
+Static IR drop                  3% per rail                         0.098% (1.17 mV)      0.10% (1.24 mV)
+Workload power                  no limit                            64.30 mW              70.06 mW
+Idle power                      at most 15% of sustained            8.74%                 10.74%
+DRC, LVS, antennas              clean                               clean                 clean
+==============================  ==================================  ====================  ====================
+
+The clock-power targets of the release, measured with release 1.1's
+method on both databases:
+
+==============================================  ===========  ===========  ==============  =====
+Figure                                          Release 1.2  Release 1.1  Target          Met
+==============================================  ===========  ===========  ==============  =====
+clock network, sustained (tree and gates)       9.79 mW      15.30 mW     at most 12.2    yes
+standard cells, idle                            3.41 mW      4.81 mW      at most 3.85    yes
+idle ratio                                      8.74%        10.74%       at most 15%     yes
+clk insertion delay at slow, mean               1.692 ns     2.177 ns     at most 1.8     yes
+clk insertion delay at slow, spread             0.608 ns     0.752 ns     at most 0.5     no
+==============================================  ===========  ===========  ==============  =====
+
+2.5 Listed weaknesses
+---------------------
+
+* The spread of the clk registers' insertion delay is 0.608 ns at slow,
+  against the release's target of 0.5 ns. One register,
+  u_ingress/beat_pilot, stands 670 um from its leaf buffer (an
+  sg13g2_buf_8 on a 173 fF net); the ECO found its clock edge at
+  0.192 ns, over its bound of 0.18 ns, and put a buffer beside its pin,
+  which took it to 2.048 ns. Without it the spread is 0.494 ns. ECO_EXPERIMENT_NOTES
+* clk and aclk are not balanced inside the block (1.692 against
+  0.759 ns at slow): neither release has a hold cell on a path between
+  them, so a delay chain on aclk would cost power for nothing.
+* Mutant 11 survives sign-off's mutant check: a redundant host_access
+  read request of the estimate memory during a histogram read, whose
+  answer is not selected. It is not seen at the ports by the testbench,
+  and no test was found that tells it apart.
+* Hold at the fast corner is +0.036 ns, at an SRAM input (est_odd
+  B_DIN[12]).
+* The idle-power script leaves the SRAM models' real variables and the
+  bench's 84-bit vector out of its dumps, on which OpenSTA's read_vcd
+  stopped in the release 1.2 run; the filter gives release 1.1's
+  figures unchanged.
+* The everyday sign-off configuration leaves out the kit's extra DRC
+  rules, which run on their own. EXTRA_DRC_NOTES
+* The Liberty models are nominal and carry no derates, and the
+  shortest-path arc of each clocked output is marked in a way that
+  OpenSTA reads. Other timers were not tried.
+
+The density rules of the kit's DRC were not checked on the block,
+because the flow inserts no metal fill and fill is left to the chip.
+
+2.6 Open items
+--------------
+
+Nothing is open at sign-off or in the project's own checks. The spread
+target of section 2.4 is missed and listed above.
+
+3 Release 1.1
+=============
+
+3.1 Contents
 ------------
 
 Release 1.1 is commit db0de2b. Its build is that of commit b537d17, made
@@ -39,7 +164,7 @@ the hand-off views, which are listed in the integration datasheet,
 section 8. The run record "Release 1.1 build and run" gives the build
 and both sign-off runs in full.
 
-2.2 Changes from release 1.0
+3.2 Changes from release 1.0
 ----------------------------
 
 The RTL, the constraints, the sign-off configuration and the pin
@@ -62,7 +187,7 @@ diffusion area of a diode, and the Liberty models carry the new
 database's arcs. Chip integration that read release 1.0 must take the
 new LEF and Liberty models.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The release run read the build at commit db0de2b with ``signoff run
@@ -97,7 +222,7 @@ The sign-off run inside ``make signoff`` failed only the rebuilt check,
 because commit b537d17 still held the views of release 1.0. Commit
 db0de2b adds the new views.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The targets of the requirements are listed below against the figures of
@@ -120,7 +245,7 @@ Idle power                      at most 15% of sustained            10.74%
 DRC, LVS, antennas              clean                               clean
 ==============================  ==================================  ==================================
 
-2.5 Listed weaknesses
+3.5 Listed weaknesses
 ---------------------
 
 The weaknesses below are known and listed.
@@ -152,12 +277,12 @@ The weaknesses below are known and listed.
 The density rules of the kit's DRC were not checked on the block,
 because the flow inserts no metal fill and fill is left to the chip.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 Nothing is open at sign-off or in the project's own checks.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 was commit 773ef78, with the build of commit 6d142fe. Its
@@ -166,5 +291,5 @@ release run ended ``SIGNOFF PASS ofdm_evm: 31 passed``, with setup
 DRC rules passed on its GDS in 2 h 27 min. One own check failed: the
 Liberty views were 28.1 ps (s_axis_tlast) and 27.1 ps (s_axis_tuser[11])
 from the block's own timing at the slow corner, against 20 ps, which
-release 1.1 mends (section 2.2). The run record "Release 1.0 build and
+release 1.1 mends (section 3.2). The run record "Release 1.0 build and
 run" gives that release in full.

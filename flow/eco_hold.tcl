@@ -71,6 +71,9 @@ if {$worst_hold < $hold_trigger} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
+  # Removing the fillers leaves the estimator with stale nets (EST-0104 at
+  # the repair), so the parasitics are read again first.
+  hold_parasitics 5_4_hold_before
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 
   # Unchanged cells are locked, so only new and resized ones move.

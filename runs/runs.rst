@@ -233,6 +233,34 @@ stage does not give.
      - 0
      - 0
      - 1,930,110
+   * - clock tree trials e1 to e13 (record "Clock-network power and
+       latency", section 4)
+     - 59bf88b with tree options, on release 1.1's placement
+     - clock tree, some to global route
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - release 1.2, global route
+     - 6e9ef60
+     - global route (maximum RC estimate)
+     - -0.058
+     - -0.194
+     - +0.078
+     - 0
+     - \-
+     - 1,897,952
+   * - release 1.2, release run (record "Release 1.2 build and run")
+     - 6e9ef60, read at 8e11d71, RTL e8f4404
+     - GDS and views, whole sign-off run with --release, RELEASE_SHORT
+     - +0.100
+     - 0.000
+     - 0.036
+     - 0
+     - 0
+     - 1,898,816
 
 The records of the runs that decided something are listed below, with
 the record of the project's own checks failing on bad inputs.
@@ -251,9 +279,13 @@ Idle and sustained power                 idle_power.rst
 Closure on the second database           closure.rst
 Release 1.0 build and run                release_1_0.rst
 Release 1.1 build and run                release_1_1.rst
+Clock-network power and latency          clock_power.rst
+Release 1.2 build and run                release_1_2.rst
 =======================================  ==================
 
 runs/signoff.csv is written by ``signoff run signoff/ofdm_evm.toml
---record`` (sign-off run 2, with every check but rebuilt) and holds the figures that sign-off's record
-check compares against. The runs of commits 4e2bb6a and 4973776 were
+--record`` and holds the figures that sign-off's record check compares
+against. The current one is from the record run on the release 1.2 build
+at commit ff93bb8 (SIGNOFF PASS, 30 passed, record "Release 1.2 build and
+run"); the one before came from sign-off run 2. The runs of commits 4e2bb6a and 4973776 were
 made in build/flow_v3 and build/flow_v4.
