@@ -31,16 +31,16 @@ integration datasheet.
 2.1 Contents
 ------------
 
-Release 1.2 is commit 8e11d71. Its build is that of commit 6e9ef60, made
-once from a clean clone by ``make signoff``. Commit 8e11d71 adds the views
-of that build (its Liberty models rebuilt with the new insertion-delay
-header of commit 02c9b32, by the view step alone), the sign-off record of
-that build, and a filter of the idle-power dumps; no flow stage changed
-after commit 6e9ef60. The release holds the RTL and its testbench, the
-constraints of both modes, the flow and sign-off configuration, and the
-hand-off views, which are listed in the integration datasheet, section 8.
-The run records "Release 1.2 build and run" and "Clock-network power and
-latency" give the build, the sign-off runs and the clock work in full.
+Release 1.2 is commit 0d7c1ac (tag v1.2). Its build was made from a clean
+clone of commit d312a10 by ``make signoff``; at commit 6bee666, which adds
+a second hold round after the ECO, ``make signoff`` carried the same
+build on from that stage (the stages before it, whose inputs did not
+change, were not run again). Commit 0d7c1ac adds the views of that build.
+The release holds the RTL and its testbench, the constraints of both
+modes, the flow and sign-off configuration, and the hand-off views, which
+are listed in the integration datasheet, section 8. The run records
+"Release 1.2 build and run" and "Clock-network power and latency" give
+the builds, the sign-off runs and the clock work in full.
 
 2.2 Changes from release 1.1
 ----------------------------
@@ -55,29 +55,50 @@ clock tree is new:
 * The tree's inner nets route on Metal4 and Metal5, and every stage
   estimates clock wires with those layers' values, so that the builder
   balances against the wires that routing gives.
+* After the builder, the tree stage moves each register that hangs more
+  than 200 um from its leaf buffer to a nearer leaf of the same tree and
+  depth, and each register on an inner level to a leaf at its tree's
+  usual depth (17 far and 23 inner registers in the release build).
 * The tree stage and global routing read their constraints after the
   parasitics estimate, as sign-off does.
 
-The clock network draws 9.79 mW in the workload instead of 15.30 mW, the
-idle standard cells 3.41 mW instead of 4.81 mW, and clk reaches its
-registers 1.692 ns after the pin at slow instead of 2.177 ns (0.741 ns
-instead of 0.996 at fast). The block holds 641 hold cells instead of
-1,185, and 62,091 placed cells instead of 63,037.
+After the ECO, a second hold round repairs hold against the routed wires
+wherever it is below the ECO's margin of 0.04 ns (flow/eco_hold.tcl).
+
+The clock network draws 9.74 mW in the workload instead of
+15.30 mW, the idle standard cells 3.37 mW instead of 4.81 mW,
+and clk reaches its registers 1.704 ns after the pin at slow instead
+of 2.177 ns (0.746 ns instead of 0.996 at fast), with a spread of
+0.400 ns instead of 0.752. The block holds 648 hold cells
+instead of 1,185, and 62,092 placed cells instead of 63,037.
 
 For chip integration: the Liberty models' headers now give each clock's
 insertion delay as the arrival at the register from which the port
-budgets count (aclk 0.6471 ns at slow, 0.4175 typical, 0.2922 fast; clk
-1.5818, 1.0306, 0.7110 ns, all from the pin without a driver). The chip's
+budgets count (clk 1.5934 ns at slow, 1.0380 typical, 0.7160 fast; aclk 0.6433, 0.4138, 0.2885 ns, all from the pin without a driver). The chip's
 tree must be balanced to these figures; the integration datasheet,
-section 3.2, gives them. The LEF is unchanged. The clock pins load the
-chip's tree a little less (slow model: clk 127.9 fF instead of 136.0,
-aclk 61.3 fF instead of 68.4), and the clk-to-aclk relation at the pins
-is unchanged.
+section 3.2, gives them. The LEF is unchanged. The clock pins load the chip's tree a little less
+(slow model: clk 125.2 fF instead of 136.0, aclk 61.3 fF instead of
+68.4). The
+clk-to-aclk relation at the pins is unchanged.
 
 2.3 Sign-off
 ------------
 
-RELEASE_NOTES_SIGNOFF
+``signoff run signoff/ofdm_evm.toml --release`` at commit 0d7c1ac read
+the release build from 15:57 to 16:36 UTC on 21 December and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofdm_evm: 31 passed; not applicable: frozen, levels, faults
+
+Its record check passed against runs/signoff.csv as the first release
+1.2 build had written it (commit f97c4f3), every figure within 2%. The
+project's own checks passed on the same build: four-state reset, scan
+shift through all eight chains, idle power (8.63%), clock arrival (every
+port-path register within 0.5 ns of its clock's mean), flow timing
+(equal to sign-off's in all six mode and corner pairs), the LEF against
+the GDS, and the Liberty models against the block (every port within
+9.4 ps). The run record "Release 1.2 build and run" gives each run.
 
 2.4 Figures
 -----------
@@ -85,18 +106,18 @@ RELEASE_NOTES_SIGNOFF
 ==============================  ==================================  ====================  ====================
 Target                          Required                            Release 1.2           Release 1.1
 ==============================  ==================================  ====================  ====================
-Core clock, setup at slow       120 MHz (8.333 ns)                  +0.100 ns             +0.054 ns
-Hold, every corner and mode     no negative slack                   +0.036 ns (fast)      +0.029 ns (fast)
+Core clock, setup at slow       120 MHz (8.333 ns)                  +0.063 ns             +0.054 ns
+Hold, every corner and mode     no negative slack                   +0.051 ns (fast)      +0.029 ns (fast)
 Host clock                      60 MHz (16.666 ns)                  met                   met
-Scan shift                      25 MHz, eight chains                +4.854 ns setup       +4.444 ns setup
+Scan shift                      25 MHz, eight chains                +4.873 ns setup       +4.444 ns setup
 Throughput                      240 Mbins/s                         240.01 Mbins/s        240.01 Mbins/s
 Coefficient pass                TREADY low at most 1,100 cycles     1,050 cycles          1,050 cycles
 Outline                         die at most 3,408,200 um2           3,408,169 um2         3,408,169 um2
 Routing                         Metal1 to Metal5, no overflow       0 violations          0 violations
 Electrical limits               Liberty's and the kit's             no miss               no miss
-Static IR drop                  3% per rail                         0.098% (1.17 mV)      0.10% (1.24 mV)
-Workload power                  no limit                            64.30 mW              70.06 mW
-Idle power                      at most 15% of sustained            8.74%                 10.74%
+Static IR drop                  3% per rail                         0.089% (1.07 mV)      0.10% (1.24 mV)
+Workload power                  no limit                            64.25 mW              70.06 mW
+Idle power                      at most 15% of sustained            8.63%                 10.74%
 DRC, LVS, antennas              clean                               clean                 clean
 ==============================  ==================================  ====================  ====================
 
@@ -106,37 +127,53 @@ method on both databases:
 ==============================================  ===========  ===========  ==============  =====
 Figure                                          Release 1.2  Release 1.1  Target          Met
 ==============================================  ===========  ===========  ==============  =====
-clock network, sustained (tree and gates)       9.79 mW      15.30 mW     at most 12.2    yes
-standard cells, idle                            3.41 mW      4.81 mW      at most 3.85    yes
-idle ratio                                      8.74%        10.74%       at most 15%     yes
-clk insertion delay at slow, mean               1.692 ns     2.177 ns     at most 1.8     yes
-clk insertion delay at slow, spread             0.608 ns     0.752 ns     at most 0.5     no
+clock network, sustained (tree and gates)       9.74 mW      15.30 mW     at most 12.2    yes
+standard cells, idle                            3.37 mW      4.81 mW      at most 3.85    yes
+idle ratio                                      8.63%        10.74%       at most 15%     yes
+clk insertion delay at slow, mean               1.704 ns     2.177 ns     at most 1.8     yes
+clk insertion delay at slow, spread             0.400 ns     0.752 ns     at most 0.5     yes
 ==============================================  ===========  ===========  ==============  =====
+
+clk and aclk reach their registers at means of 1.704 and 0.759 ns at
+slow (0.746 and 0.321 ns at fast); release 1.1 had 2.177 and 0.900 ns.
+Sign-off's workload power is 64.25 mW (clock 9.59 mW). repair_timing's
+messages gave 556, 17, 34 and 13 hold buffers at the tree, global-route,
+ECO and hold-round stages (release 1.1: 100, 87 and 35), and the final
+database holds 648 hold cells (release 1.1: 1,185).
 
 2.5 Listed weaknesses
 ---------------------
 
-* The spread of the clk registers' insertion delay is 0.608 ns at slow,
-  against the release's target of 0.5 ns. One register,
-  u_ingress/beat_pilot, stands 670 um from its leaf buffer (an
-  sg13g2_buf_8 on a 173 fF net); the ECO found its clock edge at
-  0.192 ns, over its bound of 0.18 ns, and put a buffer beside its pin,
-  which took it to 2.048 ns. Without it the spread is 0.494 ns. ECO_EXPERIMENT_NOTES
-* clk and aclk are not balanced inside the block (1.692 against
+* clk and aclk are not balanced inside the block (1.704 against
   0.759 ns at slow): neither release has a hold cell on a path between
-  them, so a delay chain on aclk would cost power for nothing.
+  them (the 155 aclk-to-clk endpoints hold by +0.068 ns at fast), so a
+  delay chain on aclk would cost power for nothing.
+* The tree builder still balances the gated branches with 36 delay
+  buffers on clk, and the free branch (171 registers) switches in armed
+  idle; gating it needs an RTL change. The tree stage moves the
+  registers that the builder places badly after the fact; the builder
+  itself was not changed.
+* The ECO repairs hold against estimates for the nets it adds; in the
+  release build its clock-pin buffer at coef_even A_CLK left that macro's
+  inputs at +0.026 ns at fast after routing, and the second hold round
+  was added to bring them back above the margin. Hold at fast is now
+  +0.051 ns, at an SRAM input (est_even B_DIN[11]).
+* The release build was not made in one run from a clean clone: the
+  clean build of commit d312a10 was carried on from its hold round at
+  commit 6bee666 in the same build folder, and a clean build of commit
+  6bee666 was not run.
 * Mutant 11 survives sign-off's mutant check: a redundant host_access
   read request of the estimate memory during a histogram read, whose
   answer is not selected. It is not seen at the ports by the testbench,
   and no test was found that tells it apart.
-* Hold at the fast corner is +0.036 ns, at an SRAM input (est_odd
-  B_DIN[12]).
 * The idle-power script leaves the SRAM models' real variables and the
   bench's 84-bit vector out of its dumps, on which OpenSTA's read_vcd
-  stopped in the release 1.2 run; the filter gives release 1.1's
+  stopped in the first release 1.2 build; the filter gives release 1.1's
   figures unchanged.
 * The everyday sign-off configuration leaves out the kit's extra DRC
-  rules, which run on their own. EXTRA_DRC_NOTES
+  rules, which run on their own. They passed on release 1.1's GDS; on
+  the release 1.2 GDS a run was started after the release run and had
+  not ended when these notes were written.
 * The Liberty models are nominal and carry no derates, and the
   shortest-path arc of each clocked output is marked in a way that
   OpenSTA reads. Other timers were not tried.
@@ -147,8 +184,8 @@ because the flow inserts no metal fill and fill is left to the chip.
 2.6 Open items
 --------------
 
-Nothing is open at sign-off or in the project's own checks. The spread
-target of section 2.4 is missed and listed above.
+Nothing is open at sign-off or in the project's own checks, and every
+target of release 1.2 is met.
 
 3 Release 1.1
 =============

@@ -243,7 +243,7 @@ stage does not give.
      - 0
      - \-
      - \-
-   * - release 1.2, global route
+   * - release 1.2, first build, global route
      - 6e9ef60
      - global route (maximum RC estimate)
      - -0.058
@@ -252,15 +252,44 @@ stage does not give.
      - 0
      - \-
      - 1,897,952
-   * - release 1.2, release run (record "Release 1.2 build and run")
-     - 6e9ef60, read at 8e11d71, RTL e8f4404
-     - GDS and views, whole sign-off run with --release, RELEASE_SHORT
+   * - release 1.2, first build, sign-off (record "Release 1.2 build and
+       run", section 3)
+     - 6e9ef60, read at ff93bb8, RTL e8f4404
+     - GDS and views, whole sign-off run with --record, SIGNOFF PASS
      - +0.100
      - 0.000
      - 0.036
      - 0
      - 0
      - 1,898,816
+   * - sink-move trials (record "Clock-network power and latency",
+       section 6.3)
+     - 8e11d71 with the tree-stage step, on the placement of 8e11d71
+     - global route
+     - -0.044, -0.066
+     - -0.224, -0.213
+     - +0.077, +0.080
+     - 0
+     - \-
+     - \-
+   * - release 1.2, global route
+     - d312a10
+     - global route (maximum RC estimate)
+     - -0.066
+     - -0.213
+     - +0.080
+     - 0
+     - \-
+     - 1,898,122
+   * - release 1.2, release run (record "Release 1.2 build and run")
+     - d312a10 and 6bee666, read at 0d7c1ac, RTL e8f4404
+     - GDS and views, whole sign-off run with --release, SIGNOFF PASS
+     - +0.063
+     - 0.000
+     - 0.051
+     - 0
+     - 0
+     - 1,899,100
 
 The records of the runs that decided something are listed below, with
 the record of the project's own checks failing on bad inputs.

@@ -7,21 +7,24 @@ and accumulates error power per subcarrier and per symbol together with
 constellation histograms. It is hardened as one flat macro in IHP SG13G2
 at 120 MHz with eight SRAMs.
 
-![Routed layout of release 1.2 (build of commit 6e9ef60)](runs/layout.png)
+![Routed layout of release 1.2 (build of commit 6bee666)](runs/layout.png)
 
-**Release 1.2 is commit 8e11d71.** Its build, made once from a clean
-clone of commit 6e9ef60 by `make signoff`, is signed off: `signoff run
-signoff/ofdm_evm.toml --release` at commit 8e11d71 ended RELEASE_VERDICT
-(run record "Release 1.2 build and run"). Commit 8e11d71 adds the views
-of that build, rebuilt with the Liberty headers' new insertion delay, the
-renewed sign-off record and a filter of the idle-power dumps; no flow
-stage changed after 6e9ef60. Release 1.2 recovers clock-network power in
-the layout: a new clock tree (buffers 300 um apart, sg13g2_buf_8 leaves,
-no dummy loads, inner clock nets on Metal4 and Metal5) draws 9.79 mW
-sustained instead of 15.30 (36% less), the idle standard cells 3.41 mW
-instead of 4.81, and clk reaches its registers 1.692 ns after the pin at
-slow instead of 2.177. The spread among the clk registers, 0.608 ns,
-misses its 0.5 ns target (section 2.2). Release 1.1 is commit db0de2b
+**Release 1.2 is commit 0d7c1ac (tag v1.2).** Its build, made from a clean
+clone of commit d312a10 by `make signoff` and carried on in the same build
+folder by `make signoff` at commit 6bee666 from the stage that changed (a
+second hold round after the ECO, section 2.1), is signed off: `signoff run
+signoff/ofdm_evm.toml --release` at commit 0d7c1ac ended SIGNOFF PASS,
+with 31 checks passed and none open (run record "Release 1.2 build and
+run"). Commit 0d7c1ac adds only the views of
+that build. Release 1.2 recovers clock-network power in the layout: a new
+clock tree (buffers 300 um apart, sg13g2_buf_8 leaves, no dummy loads,
+inner clock nets on Metal4 and Metal5, and the registers that the tree
+builder hung far from their leaf buffer or on an inner level moved to a
+near leaf) draws 9.74 mW sustained instead of 15.30 (36%
+less), the idle standard cells 3.37 mW instead of 4.81, and clk
+reaches its registers 1.704 ns after the pin at slow instead of
+2.177, with a spread of 0.400 ns among them instead of 0.752. Every
+target of release 1.2 is met (section 1). Release 1.1 is commit db0de2b
 (tag v1.1). The document "ofdm_evm release notes" lists what each
 release holds, its sign-off, its listed weaknesses and what is open, and
 the run record "Clock-network power and latency" the reading of the
@@ -30,36 +33,36 @@ release 1.1 tree and each fix.
 ## 1 Targets and results
 
 The table below gives each target of the requirements against the figure
-of the release run, which read the build of commit 6e9ef60 at commit
-8e11d71 (RTL e8f4404). The sign-off runs of the release (the one inside
-`make signoff`, the record run and the release run) gave the same
-figures. The clock-power targets of release 1.2 follow the table.
+of the release run, which read the build of commit 6bee666 at commit
+0d7c1ac (RTL e8f4404). The own checks ran on the same build (run record
+"Release 1.2 build and run", section 8). The clock-power targets of
+release 1.2 follow the table.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow corner | 120 MHz (8.333 ns) | +0.100 ns (u_lane0/host_rvalid into u_host_access/response_data[26]), typical +2.226, fast +3.043 | release run, 8e11d71 |
-| Hold, every corner and mode | no negative slack | +0.036 ns (fast, func, at est_odd B_DIN[12]), +0.063 (typical), +0.061 (slow); shift mode +0.063 (fast) | release run, 8e11d71 |
-| Host clock | 60 MHz (16.666 ns) | met, within the setup figures above | release run, 8e11d71 |
-| Scan shift | 25 MHz, eight chains | setup +4.854 ns and hold +0.063 ns in shift mode, with the 100 ps clk/aclk allowance; 8 chains of 528 to 530 flops with a pattern through each (tests/scan_shift.sh) | release run, 8e11d71; `make signoff`, 6e9ef60 |
-| Flow timing against sign-off | within about 25 ps | setup and hold equal to sign-off's to the rounding in all six mode and corner pairs | `make signoff`, 6e9ef60 |
-| Throughput | 240 Mbins/s | 240.01 Mbins/s (goal passed) | release run, 8e11d71 |
-| Coefficient pass | TREADY low at most 1,100 cycles | 1,050 cycles, checked exactly by the bench | release run, 8e11d71 |
+| Core clock, setup at slow corner | 120 MHz (8.333 ns) | +0.063 ns (coef_even A_DOUT[21] into u_lane0/word[21]), typical +2.195, fast +3.049 | release run, 0d7c1ac |
+| Hold, every corner and mode | no negative slack | +0.051 ns (fast, func, at est_even B_DIN[11]), +0.080 (typical), +0.103 (slow); shift mode +0.068 (fast) | release run, 0d7c1ac |
+| Host clock | 60 MHz (16.666 ns) | met, within the setup figures above | release run, 0d7c1ac |
+| Scan shift | 25 MHz, eight chains | setup +4.873 ns and hold +0.068 ns in shift mode, with the 100 ps clk/aclk allowance; 8 chains of 528 to 530 flops with a pattern through each (tests/scan_shift.sh) | release run, 0d7c1ac; `make scan-shift` on the release build |
+| Flow timing against sign-off | within about 25 ps | setup and hold equal to sign-off's to the rounding in all six mode and corner pairs | `make flow-timing` on the release build, 6bee666 |
+| Throughput | 240 Mbins/s | 240.01 Mbins/s (goal passed) | release run, 0d7c1ac |
+| Coefficient pass | TREADY low at most 1,100 cycles | 1,050 cycles, checked exactly by the bench | release run, 0d7c1ac |
 | Tracker | phasor before the first data bin | met, the first data beat taken at once after a 40-cycle gap | bench, 4973776 |
-| Cells | about 31,000 | 54,765 synthesized and 51,513 logic cells (two lanes, specification section 4.6), within the 1.5x size limit | release run, 8e11d71 |
-| Outline | 1.5:1, 54% at floorplan, die at most 3,408,200 um2 | core 2,233.92 x 1,489.32 um, die 2,254.08 x 1,512.00 um (3,408,169 um2, goal passed), 57.1% utilization at the end | release run, 8e11d71 |
-| Routing | Metal1 to Metal5, no overflow | 0 overflow, 0 router violations, 2,620,056 um of wire with none above Metal5 | release run, 8e11d71 |
-| Electrical limits | Liberty's and the kit's | no miss; worst slew 0.539 of 0.595 ns (coef_odd A_ADDR[7]), load 57.45 of 64 fF (coef_odd A_DOUT[27]), fanout 8 of 8 | release run, 8e11d71 |
-| Clock tree | fanout 8, slew at most 150 ps, port registers near the mean | clock slew 109.3 ps, port skew 0.356 ns (clk, slow), clk latency 1.692 ns (slow), every tree net at fanout 8 or less | release run, 8e11d71 |
-| SRAM input hold (DR-8) | met | met at every corner | release run, 8e11d71 |
-| Static IR drop | 3% per rail | 0.098% (VDD 1.17 mV, VSS 0.96 mV), fed at the 580 VDD and 600 VSS points of the chip's TopMetal2 straps | release run, 8e11d71 |
-| Power, workload | no limit | 64.30 mW (25.20 mW in the SRAMs, 9.64 mW clock) | release run, 8e11d71 |
-| Idle power | at most 15% of sustained | 8.74% (standard cells 3.41 of 39.05 mW, typical corner, extracted wires; the clock tree is 2.18 mW of the idle figure) | tests/idle_power.sh of 8e11d71 on the build of 6e9ef60 |
-| DRC, LVS, antennas | clean | drc passed (main rules, density not checked), lvs passed, antenna passed; EXTRA_DRC_ROW | release run, 8e11d71 |
-| Equivalence, structure, crossings, rtl | pass | all pass on the final netlist | release run, 8e11d71 |
-| Coverage | 90% lines and branches | 98.4% lines, 97.8% branches | release run, 8e11d71 |
-| Mutants | 85% and 70% | 96.7% and 100%, with one survivor, mutant 11 (section 2.3) | release run, 8e11d71 |
-| Gate-level simulation | pass | 24 of 24 items | release run, 8e11d71 |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | built by `make views`; rebuilt check passed against views/; LEF against GDS passed; Liberty against the flat block passed, every port within 20 ps (worst 8.9 ps, s_axis_tuser[10] at slow) | release run, 8e11d71; `make check-views` in the release build's clone at 02c9b32 |
+| Cells | about 31,000 | 54,765 synthesized and 51,513 logic cells (two lanes, specification section 4.6), within the 1.5x size limit | release run, 0d7c1ac |
+| Outline | 1.5:1, 54% at floorplan, die at most 3,408,200 um2 | core 2,233.92 x 1,489.32 um, die 2,254.08 x 1,512.00 um (3,408,169 um2, goal passed), 57.1% utilization at the end | release run, 0d7c1ac |
+| release run, 0d7c1acouting | Metal1 to Metal5, no overflow | 0 overflow, 0 router violations, 2,617,645 um of wire with none above Metal5 | release run, 0d7c1ac |
+| Electrical limits | Liberty's and the kit's | no miss; worst slew 0.515 of 0.595 ns (coef_odd A_ADDR[7]), load 57.35 of 64 fF (coef_odd A_DOUT[10]), fanout 8 of 8 | release run, 0d7c1ac |
+| Clock tree | fanout 8, slew at most 150 ps, port registers near the mean | clock slew 52.9 ps, port skew 0.158 ns (clk, slow), clk latency 1.704 ns (slow), every tree net at fanout 8 or less | release run, 0d7c1ac |
+| SRAM input hold (DR-8) | met | met at every corner (+0.051 ns at fast, est_even B_DIN[11]) | release run, 0d7c1ac |
+| Static IR drop | 3% per rail | 0.089% (VDD 1.07 mV, VSS 0.95 mV), fed at the 580 VDD and 600 VSS points of the chip's TopMetal2 straps | release run, 0d7c1ac |
+| Power, workload | no limit | 64.25 mW (25.20 mW in the SRAMs, 9.59 mW clock) | release run, 0d7c1ac |
+| Idle power | at most 15% of sustained | 8.63% (standard cells 3.37 of 39.00 mW, typical corner, extracted wires; the clock tree is 2.13 mW of the idle figure) | `make idle-power` on the release build, 6bee666 |
+| DRC, LVS, antennas | clean | drc passed (main rules, density not checked), lvs passed, antenna passed; the kit's extra rules: see section 2.3 | release run, 0d7c1ac |
+| Equivalence, structure, crossings, rtl | pass | all pass on the final netlist | release run, 0d7c1ac |
+| Coverage | 90% lines and branches | 98.4% lines, 97.8% branches | release run, 0d7c1ac |
+| Mutants | 85% and 70% | 96.7% and 100%, with one survivor, mutant 11 (section 2.3) | release run, 0d7c1ac |
+| Gate-level simulation | pass | 24 of 24 items | release run, 0d7c1ac |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | built by `make views`; rebuilt check passed against views/; LEF against GDS passed; Liberty against the flat block passed, every port within 20 ps (worst 9.4 ps, s_axis_tuser[10] at slow) | release run, 0d7c1ac; `make check-lef` and `check-liberty` on the release build |
 
 The clock-power targets of release 1.2 were measured with release 1.1's
 method on both databases (run record "Clock-network power and latency",
@@ -67,14 +70,18 @@ section 6):
 
 | Figure | Release 1.1 | Release 1.2 | Target | Met |
 |---|---|---|---|---|
-| Clock network, sustained (tree and gates, typical) | 15.30 mW | 9.79 mW | at most 12.2 mW | yes |
-| Standard cells, idle | 4.81 mW | 3.41 mW | at most 3.85 mW | yes |
-| Idle ratio | 10.74% | 8.74% | at most 15% | yes |
-| clk insertion delay at slow, mean | 2.177 ns | 1.692 ns | at most 1.8 ns | yes |
-| clk insertion delay at slow, spread | 0.752 ns | 0.608 ns | at most 0.5 ns | **no**: one register behind an ECO clock-pin buffer (section 2.2) |
-| clk and aclk mean arrival, slow / fast | 2.177 and 0.900 / 0.996 and 0.379 ns | 1.692 and 0.759 / 0.741 and 0.321 ns | reported | not balanced: no hold cell on a path between them in either release |
-| Workload power (sign-off) | 70.06 mW | 64.30 mW | reported | |
-| Hold buffers, repair messages (tree + global route + ECO) | 100 + 87 + 35 | 566 + 16 + 13 | reported | hold cells in the final database: 1,185 and 641 |
+| Clock network, sustained (tree and gates, typical) | 15.30 mW | 9.74 mW (36% less) | at most 12.2 mW | yes |
+| Standard cells, idle | 4.81 mW | 3.37 mW (30% less) | at most 3.85 mW | yes |
+| Idle ratio | 10.74% | 8.63% | at most 15% | yes |
+| clk insertion delay at slow, mean | 2.177 ns | 1.704 ns | at most 1.8 ns | yes |
+| clk insertion delay at slow, spread | 0.752 ns | 0.400 ns (1.546 to 1.946) | at most 0.5 ns | yes |
+| clk and aclk mean arrival, slow / fast | 2.177 and 0.900 / 0.996 and 0.379 ns | 1.704 and 0.759 / 0.746 and 0.321 ns | reported | not balanced: no hold cell on a path between them in either release |
+| Workload power (sign-off) | 70.06 mW | 64.25 mW | reported | |
+| Hold buffers, repair messages (tree + global route + ECO, + hold round) | 100 + 87 + 35 | 556 + 17 + 34 + 13 | reported | hold cells in the final database: 1,185 and 648 |
+
+The first build of release 1.2 (commit 6e9ef60) missed the spread at
+0.608 ns; the run record "Release 1.2 build and run", section 3, gives
+it.
 
 ## 2 Status
 
@@ -88,31 +95,32 @@ Ingress's beat fields changed for a global-route timing report (commit
 check (commit e8f4404). The RTL has not changed since.
 
 Every check of the sign-off command passed on the release build, with
-nothing pending, and every own check passed (the idle-power check after
-the dump filter of commit 8e11d71, section 2.3). The flow repairs against
-sign-off's corners (maximum RC at slow, minimum RC at fast) from
-placement on, and every stage from the clock tree on reads the
-constraints after the parasitics, as sign-off does. The electrical limits are in the flow's constraints, the
-tree stage keeps every tree net at fanout 8 or less, each signal port
-keeps its buffer within 100 um of its pin, and the ECO buffers any SRAM
-output loaded above 90% of its limit. The run record "Closure on the
-second database" follows each class of miss from the first routed
-database to release 1.0, the run records "Release 1.1 build and run" and
-"Release 1.2 build and run" give what changed since, and the run record
-"Clock-network power and latency" the clock tree of release 1.2.
+nothing pending, and every own check passed (section 2.3 gives the
+idle-power dump filter). The flow repairs against sign-off's corners
+(maximum RC at slow, minimum RC at fast) from placement on, and every
+stage from the clock tree on reads the constraints after the parasitics,
+as sign-off does. The electrical limits are in the flow's constraints,
+the tree stage keeps every tree net at fanout 8 or less and moves
+registers that the builder hung far from their leaf buffer or on an inner
+level, each signal port keeps its buffer within 100 um of its pin, the
+ECO buffers any SRAM output loaded above 90% of its limit, and a second
+hold round after the ECO (flow/eco_hold.tcl) repairs again against the
+routed wires wherever hold is below the ECO's 0.04 ns margin. The run
+record "Closure on the second database" follows each class of miss from
+the first routed database to release 1.0, the run records "Release 1.1
+build and run" and "Release 1.2 build and run" give what changed since,
+and the run record "Clock-network power and latency" the clock tree of
+release 1.2.
 
 ### 2.2 Open
 
-Nothing is open at sign-off or in the project's own checks. One
-clock-power target of release 1.2 is missed:
-
-- **Spread of the clk registers' insertion delay: 0.608 ns at slow,
-  against 0.5 ns.** The tree met it at global route (0.436 ns). The ECO
-  then found u_ingress/beat_pilot's clock edge at 0.192 ns, over its own
-  bound of 0.18 ns (the register stands 670 um from its leaf buffer, an
-  sg13g2_buf_8 on a 173 fF net), and put a buffer beside the pin, which
-  took that register alone to 2.048 ns. Without it the spread is 0.494 ns.
-  This is the first attempt at the target; ECO_EXPERIMENT_README
+Nothing is open at sign-off or in the project's own checks, and every
+clock-power target of release 1.2 is met. The first build of release 1.2
+(commit 6e9ef60) missed the spread target (0.608 ns): the tree builder
+had hung u_ingress/beat_pilot on a leaf buffer 670 um away, and the ECO
+buffered its clock pin. Commit d312a10 moves such registers, and those
+on inner levels, to a near leaf of their tree at the tree stage, which
+took the spread to 0.400 ns.
 
 ### 2.3 Listed weaknesses
 
@@ -129,28 +137,46 @@ clock-power target of release 1.2 is missed:
 - The Liberty headers give each clock's insertion delay as the arrival
   at the register from which the port budgets count, the one nearest the
   mean (commit 02c9b32). With the mean, as release 1.1 gave it, the
-  release 1.2 check missed by 45 ps at every host port, since aclk's
-  registers fall in two groups (0.68 to 0.72 and 0.85 to 0.86 ns at slow)
-  with none near the mean. The stream ports now read within 8.9 ps of the
-  block (16 to 17 ps in release 1.1, whose cause was not found).
-- Hold at the fast corner is +0.036 ns at an SRAM input (est_odd
-  B_DIN[12]), with the ECO's repair margin of 0.04 ns.
+  check of the first release 1.2 build missed by 45 ps at every host
+  port, since aclk's registers fall in two groups (0.68 to 0.71 and 0.85
+  to 0.86 ns at slow) with none near the mean. The stream ports now read
+  within 9.4 ps of the block (16 to 17 ps in release 1.1, whose cause was
+  not found).
+- Hold at the fast corner is +0.051 ns at an SRAM input (est_even
+  B_DIN[11]), above release 1.1's +0.029 ns. The ECO repairs hold
+  against estimates for the nets it adds, and in the release build its
+  clock-pin buffer at coef_even A_CLK left that macro's inputs at
+  +0.026 ns after routing; the second hold round took them back above
+  the margin. Each round reroutes the block once more.
 - The idle-power script leaves the SRAM models' real variables and the
-  bench's 84-bit vector out of its dumps, since OpenSTA's read_vcd stops
-  on them in the release 1.2 run (commit 8e11d71). Why release 1.1's
-  dumps read without the filter was not found; the filter gives release
-  1.1's figures unchanged.
+  bench's 84-bit vector out of its dumps, since OpenSTA's read_vcd stopped
+  on them in the first release 1.2 build (filter of commit 8e11d71).
+  Why release 1.1's dumps read without the filter was not found; the
+  filter gives release 1.1's figures unchanged.
 - The tree builder still balances the gated branches with delay buffers
-  (36 on clk), and its free branch (171 registers over 1.4 mm) switches
-  in idle; gating it needs an RTL change.
-- The global-route estimate read setup 0.16 ns worse than extraction in
-  the release 1.2 build (-0.058 against +0.103 ns), so that stage's
-  repair sized paths that routing then met.
-- Each antenna round of the ECO reroutes the whole block (about 10 to
-  17 minutes).
+  (36 on clk), and its free branch (171 registers over 1.4 mm)
+  switches in idle; gating it needs an RTL change. The tree stage's
+  sink moves (commit d312a10) mend the builder's placement of leaf loads
+  after the fact; the builder itself was not changed.
+- The global-route estimate read setup 0.21 ns worse than extraction in
+  the release 1.2 build (-0.066 against +0.147 ns before the ECO), so
+  that stage's repair sized paths that routing then met.
+- Each antenna round of the ECO, and the second hold round, reroutes
+  the whole block (about 10 to 20 minutes each).
+- flow/eco_hold.tcl repeats eco.tcl's steps that legalize the new
+  cells, reroute the touched nets and add diodes (about 30 lines). They
+  were not moved into a file that both read, since that would change the
+  ECO stage's inputs after the release build.
+- The release build was not made in one run from a clean clone: the
+  clean build of commit d312a10 was carried on from its new hold round at
+  commit 6bee666 in the same build folder, and a clean build of commit
+  6bee666 was not run (run record "Release 1.2 build and run",
+  section 4).
 - The everyday sign-off configuration leaves out the kit's extra DRC
   rules (signoff/ofdm_evm.toml, [decks]). signoff/ofdm_evm_extra_drc.toml
-  runs them on their own; EXTRA_DRC_WEAK
+  runs them on their own. They passed on release 1.1's GDS (8,595 s); on
+  the release 1.2 GDS a run was started after the release run and had not
+  ended when this was written.
 - The Liberty models carry no derates (write_timing_model ignores them),
   and the shortest-path arc of each clocked output is marked in a way
   that OpenSTA reads. Other timers were not tried.
@@ -171,7 +197,7 @@ The other targets are listed below.
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow's stages, each saving its database under build/flow, with `eco` repairing the routed database against extracted parasitics |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow's stages, each saving its database under build/flow, with `eco` repairing the routed database against extracted parasitics, then a second hold round |
 | `make scan-shift`, `idle-power`, `clock-report`, `xcheck` | the project's own checks (scan shift through every chain, idle to sustained power, clock arrival at the registers, four-state reset) |
 | `make flow-timing` | the flow's own timing of the final database in each mode and corner, for comparison with sign-off |
 | `make clock-tree-report` | the clock trees of the final database: cells by role, levels with their routed wire, gated branches, delay buffers and the hold cells between the clocks |
@@ -181,18 +207,19 @@ The other targets are listed below.
 | `make cases` | the test cases, regenerated from the reference model |
 
 The hand-off views are listed below with their sizes from the release
-1.2 build (commit 6e9ef60, Liberty views rebuilt at 02c9b32). The small text views are also committed under views/,
-and sign-off's rebuilt check compares them with the ones just built.
+1.2 build (commits d312a10 and 6bee666, views committed at 0d7c1ac). The
+small text views are also committed under views/, and sign-off's rebuilt
+check compares them with the ones just built.
 
 | View | File | Size (bytes) | Committed |
 |---|---|---|---|
-| layout | build/flow/6_final.gds | 71,979,202 | no |
-| netlist | build/flow/views/ofdm_evm.v | 14,550,975 | no |
-| parasitics, maximum RC | build/flow/views/ofdm_evm_max_rc.spef | 57,868,589 | no |
-| parasitics, minimum RC | build/flow/views/ofdm_evm_min_rc.spef | 57,897,364 | no |
+| layout | build/flow/6_final.gds | 71,935,572 | no |
+| netlist | build/flow/views/ofdm_evm.v | 14,550,319 | no |
+| parasitics, maximum RC | build/flow/views/ofdm_evm_max_rc.spef | 57,816,750 | no |
+| parasitics, minimum RC | build/flow/views/ofdm_evm_min_rc.spef | 57,846,281 | no |
 | abstract | views/ofdm_evm.lef | 67,988 | yes |
-| timing, slow, fast and typical | views/ofdm_evm_{slow,fast,typ}.lib | 270,128 to 270,161 each | yes |
-| constraints, func and shift | views/ofdm_evm_{func,shift}.sdc | 118,222 and 118,491 | yes |
+| timing, slow, fast and typical | views/ofdm_evm_{slow,fast,typ}.lib | 270,126 to 270,161 each | yes |
+| constraints, func and shift | views/ofdm_evm_{func,shift}.sdc | 118,524 and 118,793 | yes |
 
 build/ should be a link to a folder outside the checkout. Every stage
 reruns when the content of its inputs changes.
