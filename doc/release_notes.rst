@@ -92,7 +92,9 @@ the release build from 15:57 to 16:36 UTC on 21 December and ended:
    SIGNOFF PASS ofdm_evm: 31 passed; not applicable: frozen, levels, faults
 
 Its record check passed against runs/signoff.csv as the first release
-1.2 build had written it (commit f97c4f3), every figure within 2%. The
+1.2 build had written it (commit f97c4f3), every figure within 2%; a
+record run on the release build (SIGNOFF PASS, 30 checks) then renewed
+runs/signoff.csv with the release build's figures. The
 project's own checks passed on the same build: four-state reset, scan
 shift through all eight chains, idle power (8.63%), clock arrival (every
 port-path register within 0.5 ns of its clock's mean), flow timing

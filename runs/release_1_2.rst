@@ -372,13 +372,21 @@ is an ordinary leaf load.
 7 Record run
 ============
 
-runs/signoff.csv holds the record that the first build's record run
-wrote (commit f97c4f3, section 3); the release run's record check found
-every figure of the release build within 2% of it (section 6). A record
-run on the release build, ``signoff run signoff/ofdm_evm.toml --record
--j 3 --out ...`` from a third clone at commit 0d7c1ac linked to the same
-build folder, started at 16:15 UTC; it had not ended when this record
-was written.
+A record run on the release build, ``signoff run signoff/ofdm_evm.toml
+--record -j 3 --out ...`` from a third clone at commit 0d7c1ac linked to
+the same build folder, ran from 16:15 to 17:48 UTC beside the release
+run and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofdm_evm: 30 passed; not applicable: frozen, levels, faults, record
+
+It rewrote runs/signoff.csv with the release build's figures, and the
+commit that adds this paragraph holds that file: power 64.2547 mW (the
+first build's record had 64.2975), cell area 835,760 um2, wire
+2.61765e+06 um, setup 0.063276 and hold 0.050639 ns; the other figures
+are unchanged. The release run at commit 0d7c1ac had compared against the
+first build's record (commit f97c4f3), every figure within 2%.
 
 8 Own checks
 ============
