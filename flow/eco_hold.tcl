@@ -19,6 +19,7 @@ set hold_margin  0.05
 set antenna_rounds 2
 
 source flow/libraries.tcl
+source flow/port_buffers.tcl
 read_db $::env(FLOW_DIR)/5_3_eco.odb
 source flow/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)

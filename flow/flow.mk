@@ -26,7 +26,7 @@ ORFS_RESULTS = $(FLOW_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 # changes, so a stage reruns on a change of content and never on a date.
 FLOW_VARS  = $(sort $(shell sed -n 's/^export \([A-Z_0-9]*\) .*/\1/p' flow/config.mk))
 SYNTH_VARS = DESIGN_NAME VERILOG_FILES VERILOG_INCLUDE_DIRS VERILOG_DEFINES SYNTH_HDL_FRONTEND \
-             LIB_FILES ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_HIERARCHICAL DONT_USE_CELLS
+             LIB_FILES ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_HIERARCHICAL SYNTH_ARGS DONT_USE_CELLS
 
 # stamp NAME, FILES, SETTINGS
 define stamp
