@@ -162,13 +162,20 @@ def write_hex(folder, name, values, digits):
     (folder / name).write_text("\n".join(lines) + "\n")
 
 
-def write_case(folder, name, seed, registers, source):
+# later holds (beat, address, data) for host writes made while the stream runs
+def write_case(folder, name, seed, registers, source, later=()):
     writes = [(STATUS, 0x3F)] + [(address, registers[address]) for address in
                                  (PILOTS, MODULATION, CLASS1, WINDOW_I, WINDOW_Q, STEP, CONTROL)]
     model = OfdmEvm()
     for address, data in writes:
         model.write(address, data)
-    records = model.run([beat[1:] for beat in source.beats])
+    beats = [beat[1:] for beat in source.beats]
+    start = 0
+    for position, address, data in later:
+        model.run(beats[start:position])
+        model.write(address, data)
+        start = position
+    records = model.run(beats[start:])
 
     # expectations
     coefficients = model.coefficient_words()
@@ -198,7 +205,7 @@ def write_case(folder, name, seed, registers, source):
     write_hex(case_folder, "hist1.hex", model.histogram(1), 8)
 
     cycles = sum(1 + beat[0] for beat in source.beats) + PASS_CYCLES * model.coefficient_passes
-    print(f"{name:12s} beats {len(source.beats):6d}  records {len(records):4d}  "
+    print(f"{name:14s} beats {len(source.beats):6d}  records {len(records):4d}  "
           f"cycles about {cycles:6d}  status {model.status & 0x3F:02x}  "
           f"refs_short {model.refs_short_events}  pilot_error {model.pilot_error_events}")
 
@@ -347,6 +354,81 @@ def small(folder, name, seed, ref_log2, pilot_count, modulations, drift):
     write_case(folder, name, seed, registers, source)
 
 
+# A symbol with too few pilots leaves phi alone, and the next symbol tracks
+# from its own pilots. The first burst ends the short symbol on its last
+# pilot, the second on a data beat that follows the pilots without a gap.
+def short_pilots(folder):
+    seed = 13
+    registers = settings(0, 4, (QPSK, QPSK), (0, 1023), (-4096, -4096), 8)
+    source = Source(seed, registers, level=1000, drift=0.0)
+    source.channel = [1] * SUBCARRIERS
+    source.noise = [0.0] * SUBCARRIERS
+    pilots = spread_pilots(4, 0, 63, source.random)
+    for short_pairs in ([], [20]):
+        source.phase = 0.0
+        source.reference()
+        for turn, pairs, count, gap in ((0.0, range(20), 4, PILOT_GAP),
+                                        (0.1, short_pairs, 3, 0),
+                                        (0.0, range(20), 4, PILOT_GAP)):
+            source.phase = turn
+            source.data(pairs, pilots[:count], gap=gap)
+    write_case(folder, "short_pilots", seed, registers, source)
+
+
+# MODULATION changes 100 beats into the first reference symbol and takes
+# effect at the second burst, where class 1 slices as BPSK.
+def settings_latch(folder):
+    seed = 14
+    registers = settings(1, 0, (BPSK, QAM1024), (0, 1023), (-4096, -4096), 8)
+    source = Source(seed, registers, level=1000, drift=0.0)
+    source.noise = [0.0] * SUBCARRIERS
+    later = [(100, MODULATION, QAM1024 | BPSK << 4)]
+    for _ in range(2):
+        source.reference()
+    source.data(range(PAIRS), [])
+    source.configuration = Configuration({**REGISTER_RESET, **registers, MODULATION: later[0][2]})
+    for _ in range(2):
+        source.reference()
+    source.data(range(PAIRS), [])
+    write_case(folder, "settings_latch", seed, registers, source, later)
+
+
+# Eight copies of one data symbol follow each other with no idle cycle, so
+# each copy adds an eighth of every final error sum.
+def gapless(folder):
+    seed = 15
+    registers = settings(0, 0, (QPSK, QPSK), (1023, 0), (-4096, -4096), 8)
+    source = Source(seed, registers, evm_db=-30.0, drift=0.0)
+    source.reference()
+    first = len(source.beats)
+    source.data(range(PAIRS), [])
+    source.beats += source.beats[first:] * 7
+    source.used_bins *= 8
+    write_case(folder, "gapless", seed, registers, source)
+
+
+def burst_count(folder):
+    seed = 16
+    registers = settings(1, 1, (QPSK, QPSK), (40, 63), (-2048, -2048), 7)
+    source = Source(seed, registers, evm_db=-28.0, drift=0.02)
+    pilots = spread_pilots(1, 0, 63, source.random)
+    for data_symbols in (3, 1):
+        for _ in range(2):
+            source.reference()
+        for _ in range(data_symbols):
+            source.data(range(32), pilots)
+    write_case(folder, "burst_count", seed, registers, source)
+
+
+def pass_clear(folder):
+    seed = 17
+    registers = settings(0, 0, (QPSK, QAM16), (512, 1023), (-4096, -4096), 8)
+    source = Source(seed, registers, evm_db=-30.0)
+    source.reference()
+    source.data(range(PAIRS), [])
+    write_case(folder, "pass_clear", seed, registers, source)
+
+
 def main(folder=CASES):
     workload(folder)
     averaging(folder, "avg1", 2, 0)
@@ -360,6 +442,11 @@ def main(folder=CASES):
     small(folder, "qpsk", 10, 0, 2, (QPSK, QAM16), 0.05)
     small(folder, "bpsk", 11, 1, 1, (BPSK, 6), 0.02)
     small(folder, "qam16", 12, 0, 3, (QAM16, 7), 0.13)
+    short_pilots(folder)
+    settings_latch(folder)
+    gapless(folder)
+    burst_count(folder)
+    pass_clear(folder)
 
 
 if __name__ == "__main__":

@@ -53,6 +53,9 @@ module ofdm_evm_tb;
   localparam int FIFO_RECORDS = 4;
   localparam int HOST_TIMEOUT = 4000;
   localparam int READ_LIMIT   = 1700;
+  // a read waits for the data symbol's last bin (interface datasheet, section 3.1), then its path
+  localparam int SYMBOL_WAIT  = 520;
+  localparam int READ_PATH    = 16;
   localparam int SUBCARRIERS  = 1024;
   localparam int PIXELS       = 1024;
   localparam int MAX_BEATS    = 1 << 17;
@@ -1784,6 +1787,121 @@ module ofdm_evm_tb;
     end
   endtask
 
+  // a read issued in mid data symbol
+  task automatic symbol_read(input logic [15:0] address, output logic [31:0] data,
+                             output logic [1:0] response, input string what);
+    longint start;
+    start = cycle;
+    host_read(address, data, response);
+    note($sformatf("%s: read of %h answered after %0d cycles", what, address, cycle - start));
+    if (cycle - start > SYMBOL_WAIT + READ_PATH) begin
+      fail($sformatf("%s: read of %h answered after %0d cycles, limit %0d", what, address, cycle - start,
+                     SYMBOL_WAIT + READ_PATH));
+    end
+  endtask
+
+  // A CLEAR written during a coefficient pass starts at once, because no symbol is in
+  // progress (interface datasheet, section 3.2). The stall stays within the pass's limit.
+  task automatic clear_during_pass();
+    longint      base;
+    longint      waited;
+    int          runs;
+    logic [31:0] status;
+
+    host_backpressure = 0;
+    write_skew        = 0;
+    host_write(CONTROL_ADDRESS, 32'h0);
+    host_write(STATUS_ADDRESS, EVENT_BITS);
+    load_case("pass_clear");
+    write_config(1);
+    push_records();
+    base = source_accepted;
+    push_case();
+    clear_burst_end_after(base);
+
+    // CLEAR 20 cycles into the pass, data symbol offered
+    wait_accepted(base + symbol_last[0] + 1, 100000, "the reference symbol of pass_clear");
+    runs = run_results;
+    repeat (20) @(posedge clk);
+    host_write(COMMAND_ADDRESS, 32'h1);
+
+    waited = 0;
+    while (run_results == runs) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4 * PASS_LIMIT) begin
+        fail("TREADY never rose after the reference symbol of pass_clear");
+        finish_run();
+      end
+    end
+    if (run_result > PASS_LIMIT) begin
+      fail($sformatf("TREADY low %0d cycles after a reference symbol with a CLEAR written during the pass, limit %0d",
+                     run_result, PASS_LIMIT));
+    end
+    read_status(status);
+    if (!status[CLEAR_DONE_BIT] || status[CLEARING_BIT]) begin
+      fail($sformatf("STATUS %h after a coefficient pass with a CLEAR: CLEAR_DONE high and CLEARING low expected",
+                     status));
+    end
+
+    // counts of the earlier bursts are gone
+    finish_stream(0, case_beats - 1, "pass_clear");
+    check_case(1, 32'h1 << CLEAR_DONE_BIT, "pass_clear with a CLEAR during the coefficient pass");
+  endtask
+
+  // data symbols that follow each other with no idle cycle
+  task automatic reads_in_gapless_symbols();
+    longint      base;
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [31:0] busiest;
+    int          hottest;
+    int          symbol;
+
+    start_next_case("gapless");
+    if (case_error_sums[100] % 8 != 0) begin
+      fail("the gapless case's error sums are not eight equal parts");
+    end
+    busiest = 0;
+    hottest = 0;
+    for (int p = 0; p < PIXELS; p++) begin
+      if (case_histogram0[p] > busiest) begin
+        busiest = case_histogram0[p];
+        hottest = p;
+      end
+    end
+    base = source_accepted;
+    push_case();
+    clear_burst_end_after(base);
+
+    // The data symbols are eight copies of one, so the first adds an eighth of each final
+    // sum. The read is answered before the second copy's bin of subcarrier 100 is written.
+    symbol = first_data_symbol();
+    wait_accepted(base + symbol_first[symbol] + 100, 100000, "cycle 100 of the first data symbol");
+    symbol_read(ERROR_SUM_BASE + 16'(4 * 100), data, response, "error sum in the first gapless data symbol");
+    if (response != OKAY || data != case_error_sums[100] / 8) begin
+      fail($sformatf("error sum 100 read %0d (response %0d) in the first gapless data symbol, expected %0d",
+                     data, response, case_error_sums[100] / 8));
+    end
+
+    // coefficient and pixel reads in later symbols
+    wait_accepted(base + symbol_first[symbol + 2] + 100, 100000, "cycle 100 of the third data symbol");
+    symbol_read(COEFFICIENT_BASE + 16'(4 * 300), data, response, "coefficient in the third gapless data symbol");
+    if (response != OKAY || data != case_coefficients[300]) begin
+      fail($sformatf("coefficient 300 read %h (response %0d) in the third gapless data symbol, expected %h",
+                     data, response, case_coefficients[300]));
+    end
+    wait_accepted(base + symbol_first[symbol + 4] + 100, 100000, "cycle 100 of the fifth data symbol");
+    symbol_read(HISTOGRAM0_BASE + 16'(4 * hottest), data, response, "pixel in the fifth gapless data symbol");
+    if (response != OKAY || data > busiest) begin
+      fail($sformatf("pixel %0d read %0d (response %0d) in the fifth gapless data symbol, final %0d",
+                     hottest, data, response, busiest));
+    end
+
+    finish_stream(0, case_beats - 1, "gapless");
+    check_case(4, 0, "gapless");
+  endtask
+
   // host reads against traffic, a CLEAR meeting a burst, reads while idle
   task automatic test_host_traffic();
     logic [31:0] data;
@@ -1982,6 +2100,9 @@ module ofdm_evm_tb;
     finish_stream(0, case_beats - 1, "two copies of the workload");
     repeat (3000) @(posedge clk);
     check_case(2, 0, "workload after a CLEAR at a burst boundary");
+
+    clear_during_pass();
+    reads_in_gapless_symbols();
   endtask
 
   // format errors, extra references, REFS_SHORT and PILOT_ERROR
@@ -1989,11 +2110,19 @@ module ofdm_evm_tb;
     watchdog_limit = 200000;
     power_on_reset();
     run_case("format", 1);
+
+    // Too few pilots leave phi alone, and the next symbol tracks from its own pilots
+    // (specification, section 2.5). The short symbol ends on its last pilot in the first
+    // burst and on a data beat in the second.
+    run_next_case("short_pilots", 1);
   endtask
 
   // back-to-back bursts, armed in mid reference symbol
   task automatic test_back_to_back();
     longint armed_at;
+    longint base;
+    int     second;
+    int     first_records;
     watchdog_limit = 200000;
     power_on_reset();
     load_case("b2b");
@@ -2009,6 +2138,44 @@ module ofdm_evm_tb;
     end
     finish_stream(0, case_beats - 1, "b2b armed in mid symbol");
     check_case(1, 0, "b2b armed in mid symbol");
+
+    // first burst of burst_count and its records
+    host_write(CONTROL_ADDRESS, 32'h0);
+    clear_histograms();
+    load_case("burst_count");
+    write_config(1);
+    second = 0;
+    first_records = 0;
+    for (int symbol = 1; symbol < case_symbols && second == 0; symbol++) begin
+      if (symbol_reference[symbol] && !symbol_reference[symbol - 1]) begin
+        second = symbol;
+      end
+    end
+    for (int symbol = 0; symbol < second; symbol++) begin
+      first_records += !symbol_reference[symbol];
+    end
+    for (int index = 0; index < first_records; index++) begin
+      expected_records.push_back(case_records[index]);
+    end
+    base = source_accepted;
+    push_beats(symbol_first[0], symbol_last[second - 1]);
+    clear_burst_end_after(base);
+    finish_stream(0, symbol_last[second - 1], "the first burst of burst_count");
+    host_check(SYMBOLS_ADDRESS, first_records, OKAY, "SYMBOLS after the first burst of burst_count");
+
+    // SYMBOLS counts from 0 again once the next burst's first reference symbol starts
+    // (interface datasheet, section 2.3, and specification, section 2.2)
+    for (int index = first_records; index < case_record_count; index++) begin
+      expected_records.push_back(case_records[index]);
+    end
+    push_beats(symbol_first[second], case_beats - 1);
+    wait_accepted(base + symbol_first[second] + 100, 100000, "cycle 100 of the second burst's first reference");
+    host_check(SYMBOLS_ADDRESS, 32'h0, OKAY, "SYMBOLS in the first reference symbol of a new burst");
+    if (source_accepted > base + symbol_last[second]) begin
+      fail("SYMBOLS was read after the new burst's first reference symbol; not a mid-symbol test");
+    end
+    finish_stream(0, case_beats - 1, "burst_count");
+    check_case(1, 0, "burst_count");
   endtask
 
   // pairs with one used slot
@@ -2098,6 +2265,20 @@ module ofdm_evm_tb;
       fail("BURST_END not set at the first symbol start after disarming");
     end
     check_memories(4, "qam16 after a reference while disarmed");
+
+    // MODULATION written in the first reference symbol applies from the next burst
+    // (specification, section 2.2). Class 1 holds every subcarrier.
+    start_next_case("settings_latch");
+    base = source_accepted;
+    push_case();
+    clear_burst_end_after(base);
+    wait_accepted(base + 100, 100000, "pair 100 of the first reference symbol");
+    host_write(MODULATION_ADDRESS, 32'h05);
+    if (source_accepted > base + symbol_last[0]) begin
+      fail("the MODULATION write landed after the first reference symbol; not a mid-burst test");
+    end
+    finish_stream(0, case_beats - 1, "settings_latch");
+    check_case(2, 0, "settings_latch with MODULATION written in the first reference symbol");
   endtask
 
   // ===========================================================================
