@@ -70,7 +70,10 @@ module ingress (
     output logic        clear_start,
     input  logic        clear_done,
     input  logic [2:0]  credit,
-    input  logic        record_push
+    input  logic        record_push,
+
+    // Host memory read waiting for a unit
+    input  logic        read_waiting
 );
 
     // ------------------------------------------------------------------------
@@ -130,6 +133,7 @@ module ingress (
     logic       end_after_update;
     logic [3:0] drain;
     logic       clear_pending;
+    logic       pass_running;
 
     // ------------------------------------------------------------------------
     // Beat fields
@@ -249,10 +253,14 @@ module ingress (
 
     assign drain_done = drain == 4'd0;
     assign clear_take = clear_command & aclk_first;
-    assign clear_enter = (stage == STAGE_RUN) & ~in_symbol & clear_pending;
     assign pass_begin = (stage == STAGE_PASS_DRAIN) & drain_done;
     assign clear_begin = (stage == STAGE_CLEAR_DRAIN) & drain_done;
     assign update_end = (stage == STAGE_PILOT_WAIT) & update_done;
+
+    // A clear also enters during the pass, which leaves the histograms idle.
+    // A histogram read decoded before clear_active rises is still granted
+    // before the raster starts clearing, because no point holds its port.
+    assign clear_enter = ((stage == STAGE_RUN) | (stage == STAGE_PASS)) & ~in_symbol & clear_pending;
 
     always_comb begin
         stage_next = stage;
@@ -282,7 +290,9 @@ module ingress (
                 end
             end
             STAGE_PASS: begin
-                if (pass_done) begin
+                if (clear_enter) begin
+                    stage_next = STAGE_CLEAR_DRAIN;
+                end else if (pass_done) begin
                     stage_next = STAGE_RUN;
                 end
             end
@@ -292,7 +302,9 @@ module ingress (
                 end
             end
             default: begin
-                if (clear_done) begin
+                if (clear_done & pass_running & ~pass_done) begin
+                    stage_next = STAGE_PASS;
+                end else if (clear_done) begin
                     stage_next = STAGE_RUN;
                 end
             end
@@ -363,20 +375,34 @@ module ingress (
     // Stream ready
     // ------------------------------------------------------------------------
 
-    // At a symbol start the stream waits for a pending clear, and while
-    // armed for record credit. The credit seen here does not yet count the
-    // symbol started in the last cycle or in this one.
+    // At a symbol start the stream waits for a pending clear, for a held
+    // host read, and while armed for record credit. The credit seen here
+    // does not yet count the symbol started in the last cycle or in this one.
     logic       symbol_start_next;
     logic       at_start_next;
     logic [2:0] credit_needed;
     logic       credit_short;
+    logic       read_hold;
     logic       tready_next;
 
     assign symbol_start_next = data_start;
     assign at_start_next = ~in_symbol_next;
     assign credit_needed = {2'b00, symbol_start} + {2'b00, symbol_start_next};
     assign credit_short = credit <= credit_needed;
-    assign tready_next = (stage_next == STAGE_RUN) & ~(at_start_next & (clear_pending_next | (host_arm & credit_short)));
+    assign tready_next = (stage_next == STAGE_RUN) & ~(at_start_next & (clear_pending_next | (host_arm & credit_short) | read_hold));
+
+    // Host read hold
+    // With P = 0 a data symbol can follow the last one at once, and its bins
+    // leave a waiting host read no free cycle on the unit ports. The stream
+    // then waits after the TLAST until the read is issued or the last bins
+    // have been written, whichever is first.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_hold <= 1'b0;
+        end else begin
+            read_hold <= read_waiting & (pilot_total == 5'd0) & (burst == BURST_DATA) & (drain > 4'd1);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Control registers
@@ -416,6 +442,51 @@ module ingress (
     end
 
     assign ref_log2 = ref_log2_latched;
+
+    // pixel width above 2^8 acts as 2^8
+    logic [3:0] step_limited;
+
+    assign step_limited = (host_step > 4'd8) ? 4'd8 : host_step;
+
+    // Lane, raster and pass settings of the burst
+    // They are taken in the cycle after the burst's first beat, which keeps
+    // the stream inputs off the enables of these registers.
+    logic        burst_opened;
+    logic [2:0]  burst_mod0;
+    logic [2:0]  burst_mod1;
+    logic [9:0]  burst_class1_first;
+    logic [9:0]  burst_class1_last;
+    logic [13:0] burst_window_i;
+    logic [13:0] burst_window_q;
+    logic [3:0]  burst_step;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst_opened <= 1'b0;
+        end else begin
+            burst_opened <= symbol_first & burst_opens;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst_mod0 <= '0;
+            burst_mod1 <= '0;
+            burst_class1_first <= '0;
+            burst_class1_last <= '0;
+            burst_window_i <= '0;
+            burst_window_q <= '0;
+            burst_step <= '0;
+        end else if (burst_opened) begin
+            burst_mod0 <= host_mod0;
+            burst_mod1 <= host_mod1;
+            burst_class1_first <= host_class1_first;
+            burst_class1_last <= host_class1_last;
+            burst_window_i <= host_window_i;
+            burst_window_q <= host_window_q;
+            burst_step <= step_limited;
+        end
+    end
 
     // Pilot count and a symbol that ends on its last pilot. Such a symbol
     // gets its end marker after the phase update, so that its record
@@ -516,14 +587,9 @@ module ingress (
         end
     end
 
-    // pixel width above 2^8 acts as 2^8
-    logic [3:0] step_limited;
-
-    assign step_limited = (host_step > 4'd8) ? 4'd8 : host_step;
-
-    // Lane, raster and pass settings are taken when the pass starts, because
-    // the last bins of the previous burst may still be in the lanes when the
-    // first reference symbol of the next one arrives
+    // The burst's settings reach the lanes, rasters and pass when the pass
+    // starts, because the last bins of the previous burst may still be in
+    // the lanes when the first reference symbol of the next one arrives
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mod0 <= '0;
@@ -534,13 +600,24 @@ module ingress (
             window_q <= '0;
             step <= '0;
         end else if (pass_begin) begin
-            mod0 <= host_mod0;
-            mod1 <= host_mod1;
-            class1_first <= host_class1_first;
-            class1_last <= host_class1_last;
-            window_i <= host_window_i;
-            window_q <= host_window_q;
-            step <= step_limited;
+            mod0 <= burst_mod0;
+            mod1 <= burst_mod1;
+            class1_first <= burst_class1_first;
+            class1_last <= burst_class1_last;
+            window_i <= burst_window_i;
+            window_q <= burst_window_q;
+            step <= burst_step;
+        end
+    end
+
+    // A host clear can run alongside the pass, so the pass keeps its own flag
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_running <= 1'b0;
+        end else if (pass_begin) begin
+            pass_running <= 1'b1;
+        end else if (pass_done) begin
+            pass_running <= 1'b0;
         end
     end
 
@@ -594,6 +671,6 @@ module ingress (
 
     // Host reads of coefficients and error sums wait from the last reference
     // beat to the end of the pass
-    assign pass_active = (stage == STAGE_PASS_DRAIN) | (stage == STAGE_PASS);
+    assign pass_active = (stage == STAGE_PASS_DRAIN) | pass_running;
 
 endmodule

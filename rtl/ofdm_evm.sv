@@ -588,7 +588,8 @@ module ofdm_evm (
         .clear_start       (clear_start),
         .clear_done        (clear_done != 2'b00),
         .credit            (credit),
-        .record_push       (record_push)
+        .record_push       (record_push),
+        .read_waiting      ((est_req | coef_req | hist_req) != 2'b00)
     );
 
     // ========================================================================
@@ -903,7 +904,7 @@ module ofdm_evm (
         .clk           (clk_record),
         .rst_n         (core_rst_n),
         .symbol_start  (symbol_start),
-        .burst_start   (pass_start),
+        .burst_start   (term0_valid & term0_first),
         .err0_valid    (err_valid[0]),
         .err0_power    (err0_power),
         .err1_valid    (err_valid[1]),

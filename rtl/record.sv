@@ -8,9 +8,9 @@ module record (
     input  logic        rst_n,
 
     input  logic        symbol_start,
-    input  logic        burst_start,
 
-    // Lane error powers at L9
+    // First reference beat of a burst and lane error powers at L9
+    input  logic        burst_start,
     input  logic        err0_valid,
     input  logic [28:0] err0_power,
     input  logic        err1_valid,
@@ -41,6 +41,7 @@ module record (
     logic        power_valid;
     logic        end_held;
     logic        abort_held;
+    logic        burst_held;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -49,12 +50,14 @@ module record (
             power_valid <= 1'b0;
             end_held    <= 1'b0;
             abort_held  <= 1'b0;
+            burst_held  <= 1'b0;
         end else begin
             power0      <= err0_valid ? err0_power : 29'd0;
             power1      <= err1_valid ? err1_power : 29'd0;
             power_valid <= err0_valid | err1_valid;
             end_held    <= err_end;
             abort_held  <= err_abort;
+            burst_held  <= burst_start;
         end
     end
 
@@ -138,10 +141,13 @@ module record (
     // Records of the burst
     // ------------------------------------------------------------------------
 
+    // The count restarts when the burst's first reference beat reaches L10,
+    // the stage of the push. Records of the previous burst still in the
+    // lanes then keep their index and are not counted in the new burst.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             symbols <= '0;
-        end else if (burst_start) begin
+        end else if (burst_held) begin
             symbols <= '0;
         end else if (push) begin
             symbols <= symbols + 16'd1;
@@ -152,6 +158,6 @@ module record (
     // Clock request
     // ------------------------------------------------------------------------
 
-    assign busy = symbol_start | burst_start | (count != 3'd0) | (open != 3'd0);
+    assign busy = symbol_start | burst_start | burst_held | (count != 3'd0) | (open != 3'd0);
 
 endmodule

@@ -71,6 +71,19 @@ module tracker (
         endcase
     end
 
+    // Symbol start at L6
+    // The sum restarts when the symbol's first beat reaches L6, because pilot
+    // terms of a dropped symbol can still be in the lanes when the next starts.
+    logic [6:1] marker_start;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            marker_start <= '0;
+        end else begin
+            marker_start <= {marker_start[5:1], symbol_start};
+        end
+    end
+
     logic signed [18:0] sum_i;
     logic signed [18:0] sum_q;
     logic               summed;
@@ -81,7 +94,7 @@ module tracker (
             sum_q  <= '0;
             summed <= 1'b0;
         end else begin
-            if (burst_start || symbol_start) begin
+            if (burst_start || marker_start[6]) begin
                 sum_i <= pilot_valid ? 19'(term_i) : 19'sd0;
                 sum_q <= pilot_valid ? 19'(term_q) : 19'sd0;
             end else if (pilot_valid) begin
@@ -181,6 +194,6 @@ module tracker (
         end
     end
 
-    assign busy = summed | vectoring | rotating | update_done;
+    assign busy = (|marker_start) | summed | vectoring | rotating | update_done;
 
 endmodule
