@@ -69,6 +69,11 @@ independently. A write is accepted when both its address and data have
 arrived. WSTRB is ignored and every write is a full word. A response is
 OKAY or SLVERR, never EXOKAY or DECERR.
 
+A write takes effect at the aclk edge that raises its BVALID, and the
+core uses the new value from the next clk edge. The address and data of
+the next write can be taken while a response waits, and the write is
+performed when that response has been taken.
+
 2.2 Address map
 ---------------
 
@@ -79,7 +84,9 @@ The address map is below.
 Address          Access  Contents
 ===============  ======  =====================================================
 0x0000 - 0x003F  RW/RO   registers, section 2.3
-0x4000 - 0x4FFF  RO      error sum of subcarrier n at 0x4000 + 4n
+0x4000 - 0x4FFF  RO      error sum of subcarrier n at 0x4000 + 4n, or the
+                         estimate word S (specification, section 2.3)
+                         during an estimate
 0x5000 - 0x5FFF  RO      coefficient word of subcarrier n at 0x5000 + 4n
 0x8000 - 0x8FFF  RO      class 0 histogram, pixel p at 0x8000 + 4p
 0x9000 - 0x9FFF  RO      class 1 histogram, pixel p at 0x9000 + 4p
@@ -111,10 +118,14 @@ Offset  Name        Access  Reset       Fields
 0x20    WINDOW_I    RW      0x3000      [13:0] left edge, signed, 2^-11
 0x24    WINDOW_Q    RW      0x3000      [13:0] bottom edge, signed, 2^-11
 0x28    STEP        RW      8           [3:0] pixel width 2^STEP, 0 to 8 (values above 8 act as 8)
-0x2C    SYMBOLS     RO      0           [15:0] records produced in the burst
+0x2C    SYMBOLS     RO      0           [15:0] records produced in the burst, held after
+                                        the burst ends, 0 from the next burst start
 ======  ==========  ======  ==========  =========================================================================
 
-A read of COMMAND returns zero.
+Bits outside the fields read 0, and a field reads back as written. A
+read of COMMAND returns zero. A write to a read-only register or bit
+completes with OKAY and changes nothing. Offsets 0x30 to 0x3C read 0 and
+ignore writes, with OKAY.
 
 2.4 Status and interrupt
 ------------------------
@@ -155,15 +166,24 @@ written when it is read. A coefficient read is served only while no
 burst is writing coefficients, and during a data symbol it waits like
 the others.
 
+With P = 0 a data symbol can follow the last one at once. While a host
+read of a memory window waits when a data symbol ends, TREADY stays low
+after its TLAST until the read is issued, for at most 4 cycles for a
+coefficient read and 13 for an error-sum or histogram read. A stream
+that keeps the 40-cycle gap never sees this hold.
+
 3.2 Histogram clear against bursts
 ----------------------------------
 
 A CLEAR command waits for the next symbol boundary (after a TLAST, or at
-once when no symbol is in progress) and then holds TREADY low for 512
-cycles while it writes zeros to all four histogram SRAMs. Points of the
-symbols before the boundary are counted before the clear. A second CLEAR
-while one is pending or running is merged with it. A host histogram read
-during the clear completes with SLVERR.
+once when no symbol is in progress, as during a coefficient pass) and then holds TREADY low for 516
+to 528 cycles (the points in flight land, then 512 cycles of zero writes
+to all four histogram SRAMs). Points of the symbols before the boundary
+are counted before the clear. A clear that starts during a coefficient pass runs
+alongside it, and TREADY rises when both have ended. A second CLEAR
+while one is pending or running is merged with it. A read while the CLEAR is still pending
+returns the counts. A host histogram read during the clear completes
+with SLVERR.
 
 3.3 Arming and disarming
 ------------------------
@@ -176,9 +196,9 @@ record, and ends the burst at the next symbol start.
 3.4 Record back-pressure
 ------------------------
 
-While the record FIFO holds four records, counting records still in the
-pipeline, s_axis_tready stays low at the next symbol start. No record is
-ever dropped or overwritten.
+While the block is armed and the record FIFO holds four records, counting
+records still in the pipeline, s_axis_tready stays low at the next symbol
+start. No record is ever dropped or overwritten.
 
 3.5 Format errors
 -----------------
@@ -196,7 +216,9 @@ Data before N references       symbol dropped, no record, REFS_SHORT, and the
                                estimate restarts at the next reference
 References after the Nth       accepted and dropped, no memory write
 Repeated pair index            processed as sent, so the subcarrier's sums and
-                               the histograms count the bin again
+                               the histograms count the bin again. In the
+                               first reference symbol of an estimate the later
+                               beat replaces the term.
 Pair index beyond the data     processed as sent
 Symbol of pilots only          record with error sum 0 and the updated phase
 =============================  ===============================================
@@ -216,10 +238,13 @@ A reset of one domain alone leaves the other running.
 While the core (rst_n) is in reset, and until the histogram clear that
 follows the reset has finished (512 cycles), s_axis_tready and
 m_axis_tvalid are low and host memory reads complete at once with
-SLVERR. Records in the FIFO are lost. The first beat accepted after the
-clear is dropped up to the first TLAST, unless s_axis_tvalid was low
-when the clear ended (specification, section 2.2). Register accesses
-continue normally. An access in flight at the reset completes with
+SLVERR. Records in the FIFO are lost. A core reset ends a burst without
+BURST_END. The first beat accepted after the clear is dropped up to the
+first TLAST, unless s_axis_tvalid was low when the clear ended
+(specification, section 2.2). Register accesses continue normally. A
+CLEAR pending at a core reset, or written while CORE_READY is low, is
+dropped, and READY marks the end of the clear that replaces it
+(CLEAR_DONE is not set). An access in flight at the reset completes with
 SLVERR.
 
 While the host side (aresetn) is in reset, no AXI4-Lite channel is

@@ -72,9 +72,9 @@ sums, records or histograms, so null subcarriers can share a pair with
 used ones.
 
 A data symbol sends its pilots first, one per beat, then a gap of 40 idle
-cycles, then its data beats. s_axis_tlast marks the last beat of every
-symbol. The source keeps s_axis_tvalid high within a symbol except in the
-pilot-to-data gap.
+cycles, then its data beats. The gap is there also when P = 0.
+s_axis_tlast marks the last beat of every symbol. The source keeps
+s_axis_tvalid high within a symbol except in the pilot-to-data gap.
 
 2.2 Bursts
 ----------
@@ -106,7 +106,9 @@ reference symbol ends the burst and opens a new one.
 
 At burst start the core latches N, the pilot count, both modulations,
 the class 1 range and the raster window. A change of these registers
-takes effect at the next burst.
+takes effect at the next burst. The modulations, the class 1 range, the
+window and STEP are taken one clk cycle after the burst's first beat is
+accepted.
 
 2.3 Channel estimate
 --------------------
@@ -139,8 +141,9 @@ subcarriers in order, one a cycle, even and odd alternately. For each it
 reads S, computes the coefficient W = N conj(S) / \|S\|^2, writes it with
 the subcarrier's class bit into the coefficient SRAM of its slot, and
 clears the estimate word to zero for error sums. TREADY rises when the
-last coefficient has been written. The pass holds TREADY low for at most
-1,100 cycles (section 4.4).
+last coefficient has been written, or when a histogram clear running
+alongside the pass ends, if that is later. The pass holds TREADY low for
+at most 1,100 cycles (section 4.4).
 
 The coefficient is a 12-bit complex mantissa with a shift, and the class
 bit is 1 for subcarriers in the class 1 range. The coefficient SRAM word
@@ -167,10 +170,11 @@ Each pilot is equalized and derotated by the running common phase phi in
 its lane, exactly as a data bin, and multiplied by the conjugate of its
 reference value. The tracker sums these terms over the symbol's pilots,
 takes the angle of the sum, adds it to phi, and computes the new phasor.
-The first data beat is accepted only after the phasor is updated, so a
-short gap costs throughput but never changes a result. phi is 0 at the
-start of each burst. The pilot count P (0 to 16) is programmed. With P =
-0, phi stays 0.
+Ingress holds whatever beat follows the Pth pilot (the first data beat, a
+surplus pilot, or the next symbol's first beat after a symbol of pilots
+only) until the phasor is updated, so a short gap costs throughput but
+never changes a result. phi is 0 at the start of each burst. The pilot
+count P (0 to 16) is programmed. With P = 0, phi stays 0.
 
 A data symbol whose pilot count differs from P is dropped without a
 record and sets PILOT_ERROR in STATUS. A pilot beat after the first data
@@ -209,11 +213,11 @@ them. A host read of a pixel returns the sum of the two lanes' counts.
 Each data symbol that is not dropped produces one record, in symbol
 order. m_axis_tdata holds {symbol index [63:48], phi [47:32], error sum
 [31:0]}. The symbol index counts the burst's recorded data symbols from
-0. phi is the common phase after the symbol's pilot update. A record FIFO
-holds four records. Ingress does not accept the first beat of a symbol
-until the FIFO has room for one more record, counting records still in
-the pipeline, so back-pressure on m_axis stalls the input and never loses
-a record.
+0. The index and SYMBOLS wrap after 65,535. phi is the common phase after
+the symbol's pilot update. A record FIFO holds four records. Ingress does
+not accept the first beat of a symbol until the FIFO has room for one
+more record, counting records still in the pipeline, so back-pressure on
+m_axis stalls the input and never loses a record.
 
 3 Number formats
 ================

@@ -105,7 +105,7 @@ The tracker's ports are below.
 Port                Dir  Bits  Meaning
 ==================  ===  ====  ================================================================================
 burst_start         in   1     pulse that sets phi = 0 and the phasor of 0
-symbol_start        in   1     pulse that clears the pilot sum
+symbol_start        in   1     pulse at a symbol's first beat, which restarts the pilot sum when it reaches L6
 pilot0_*, pilot1_*  in   -     the lanes' pilot outputs (valid, last, d_i, d_q, ref), at most one valid a cycle
 phase               out  16    phi
 phasor_c, phasor_s  out  14    phasor of phi
@@ -185,7 +185,10 @@ The record unit registers err_power of both lanes at L10 and adds them
 into the symbol sum with saturation. At err_end it pushes {index, phase,
 sum} into a four-entry FIFO, and err_abort discards the sum. The 3-bit
 credit output tells ingress how many records can still be started,
-counting symbols in flight.
+counting symbols in flight. The record count, which gives SYMBOLS and
+the index, restarts when the first reference beat of a burst reaches
+L10, so records of the previous burst still in the lanes keep their
+index.
 
 3.8 host and host_access
 ------------------------
