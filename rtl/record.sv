@@ -87,9 +87,13 @@ module record (
     logic [1:0]  read_pointer;
     logic [2:0]  count;
     logic        pop;
+    logic [1:0]  read_next;
+    logic [2:0]  count_next;
 
     assign push = end_held;
     assign pop = m_axis_tvalid & m_axis_tready;
+    assign read_next = read_pointer + {1'b0, pop};
+    assign count_next = count + {2'b00, push} - {2'b00, pop};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -110,15 +114,29 @@ module record (
             if (push) begin
                 write_pointer <= write_pointer + 2'd1;
             end
-            if (pop) begin
-                read_pointer <= read_pointer + 2'd1;
-            end
-            count <= count + {2'b00, push} - {2'b00, pop};
+            read_pointer <= read_next;
+            count <= count_next;
         end
     end
 
-    assign m_axis_tvalid = count != 3'd0;
-    assign m_axis_tdata = entry[read_pointer];
+    // Stream outputs
+    // Both come from registers. TDATA has no reset, so a core reset reaches
+    // the port only through the clear of TVALID and never through the FIFO.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m_axis_tvalid <= 1'b0;
+        end else begin
+            m_axis_tvalid <= count_next != 3'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (push & (write_pointer == read_next)) begin
+            m_axis_tdata <= {symbols, phase, sum_next};
+        end else begin
+            m_axis_tdata <= entry[read_next];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Credit
