@@ -18,3 +18,28 @@ set_false_path -setup -from [get_ports scan_en]
 # flow's slew margin.
 set_max_transition 1.0 [current_design]
 set_max_capacitance 0.25 [current_design]
+
+# ------------------------------------------------------------------ reset clear arcs
+# Each reset synchronizer clears its registers at its own clock edge, so
+# the flow times the paths from there through the clear pins, which sign-off
+# leaves out. Registers, memories and clock gates of the synchronizer's own
+# clock are cleared by the same edge or hold no state across a reset, so
+# those paths are not repaired.
+sta::set_preset_clr_arcs_enabled 1
+set clear_pins [all_registers -async_pins]
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set host_gate [get_pins {g_regs/u_cell/GATE}]
+set core_gates {}
+foreach gate [get_pins -of_objects $clock_gates -filter "name == GATE"] {
+  if {[get_full_name $gate] ne [get_full_name $host_gate]} {
+    lappend core_gates $gate
+  }
+}
+set_false_path -setup -from [get_cells {u_core_reset/stage2*}] -through $clear_pins \
+  -to [concat [all_registers -clock clk -data_pins] $core_gates]
+set_false_path -setup -from [get_cells {u_host_reset/stage2*}] -through $clear_pins \
+  -to [concat [all_registers -clock aclk -data_pins] $host_gate]
+
+# Test mode is constant in every signed-off mode, and the reset ports reach
+# the clear pins directly only in test mode, whose shift holds them inactive.
+set_false_path -setup -from [get_ports {rst_n aresetn test_mode}] -through $clear_pins

@@ -21,6 +21,9 @@ set_clock_uncertainty -hold 0.15 -from [get_clocks aclk] -to [get_clocks clk]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode is held high, so the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets inactive while the chains shift, so no
+# register is cleared in this mode.
+set_case_analysis 1 [get_ports {rst_n aresetn}]
 
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
