@@ -60,19 +60,23 @@ clock-tree-report: $(FLOW_DIR)/6_final.odb
 	cat $(OUT)/own_checks/clock_tree.txt
 
 # The flow's own timing of the final database in each signed-off mode and
-# corner, with the scaled extraction, for comparison with sign-off's figures.
+# corner, with the scaled extraction, for comparison with sign-off's figures,
+# and the reset clear-arc paths that sign-off does not time, which fail the
+# target when a judged figure is negative.
 flow-timing: $(FLOW_DIR)/6_final.odb
 	mkdir -p $(OUT)/own_checks
-	rm -f $(OUT)/own_checks/flow_timing.txt
+	rm -f $(OUT)/own_checks/flow_timing.txt $(OUT)/own_checks/clear_arcs.txt
 	for mode in func shift; do \
 	  for corner in slow typ fast; do \
 	    spef=$(FLOW_DIR)/6_final_$$corner.spef; [ $$corner = typ ] && spef=$(FLOW_DIR)/6_final.spef; \
 	    TIMING_ODB=$< TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SPEF=$$spef \
 	      $(OPENROAD) -log $(OUT)/own_checks/flow_timing_$${mode}_$$corner.log flow/timing_report.tcl || exit 1; \
 	    grep '^FLOWTIMING' $(OUT)/own_checks/flow_timing_$${mode}_$$corner.log >> $(OUT)/own_checks/flow_timing.txt || exit 1; \
+	    grep '^CLEARARCS' $(OUT)/own_checks/flow_timing_$${mode}_$$corner.log >> $(OUT)/own_checks/clear_arcs.txt || exit 1; \
 	  done; \
 	done
-	cat $(OUT)/own_checks/flow_timing.txt
+	cat $(OUT)/own_checks/flow_timing.txt $(OUT)/own_checks/clear_arcs.txt
+	test $$(grep -c ' verdict MET' $(OUT)/own_checks/clear_arcs.txt) -eq 6
 
 # ------------------------------------------------------------------ sign-off
 # The whole level from the checkout to GDS and views, then the sign-off

@@ -544,6 +544,16 @@ The other domain therefore sees the change as a synchronous signal and
 never inside its setup window. In test mode the synchronizers are
 bypassed.
 
+The registers that a synchronizer clears change through their clear
+pins, and sign-off times those paths only up to the pins. The flow and
+its flow-timing check time them onward, with the preset and clear arcs
+on, to the registers of the other domain and to the ports, in both
+modes. Paths into the synchronizer's own domain are not judged, because
+their registers are cleared by the same edge and the memories hold no
+defined contents across a reset. The record port is driven from
+registers, and TDATA has no reset, so the core reset reaches that port
+only through the clear of m_axis_tvalid.
+
 Every register of the handshakes between the domains is also cleared
 while the other domain is in reset, so a reset of one domain never
 creates or replays a command. An access in flight at either reset ends
@@ -557,7 +567,8 @@ shift, both are 1 and both clocks run at 25 MHz. Scan is full, in eight
 chains. Every SRAM's enables are held low while scan_en is high, so
 shifting never reads or writes a memory, and every clock gate is open.
 test_mode alone bypasses the reset synchronizers, so a tester controls
-both resets directly.
+both resets directly. The tester holds both resets inactive while the
+chains shift.
 
 6 Floorplan
 ===========
