@@ -120,8 +120,8 @@ module record (
     end
 
     // Stream outputs
-    // Both come from registers. TDATA has no reset, so a core reset reaches
-    // the port only through the clear of TVALID and never through the FIFO.
+    // TVALID comes from a register, so a core reset reaches the port through
+    // one clear pin. TDATA is read only while TVALID is high.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             m_axis_tvalid <= 1'b0;
@@ -130,13 +130,7 @@ module record (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push & (write_pointer == read_next)) begin
-            m_axis_tdata <= {symbols, phase, sum_next};
-        end else begin
-            m_axis_tdata <= entry[read_next];
-        end
-    end
+    assign m_axis_tdata = entry[read_pointer];
 
     // ------------------------------------------------------------------------
     // Credit
