@@ -27,6 +27,21 @@ set_max_capacitance 0.25 [current_design]
 # those paths are not repaired.
 sta::set_preset_clr_arcs_enabled 1
 set clear_pins [all_registers -async_pins]
+
+# all_registers -data_pins also returns the clear pins, whose recovery and
+# removal checks must stay, so they are taken out of the endpoint lists.
+set clear_names [dict create]
+foreach pin $clear_pins {
+  dict set clear_names [get_full_name $pin] 1
+}
+set data_pins [dict create clk {} aclk {}]
+foreach clock {clk aclk} {
+  foreach pin [all_registers -clock $clock -data_pins] {
+    if {![dict exists $clear_names [get_full_name $pin]]} {
+      dict lappend data_pins $clock $pin
+    }
+  }
+}
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set host_gate [get_pins {g_regs/u_cell/GATE}]
 set core_gates {}
@@ -36,9 +51,9 @@ foreach gate [get_pins -of_objects $clock_gates -filter "name == GATE"] {
   }
 }
 set_false_path -setup -from [get_cells {u_core_reset/stage2*}] -through $clear_pins \
-  -to [concat [all_registers -clock clk -data_pins] $core_gates]
+  -to [concat [dict get $data_pins clk] $core_gates]
 set_false_path -setup -from [get_cells {u_host_reset/stage2*}] -through $clear_pins \
-  -to [concat [all_registers -clock aclk -data_pins] $host_gate]
+  -to [concat [dict get $data_pins aclk] $host_gate]
 
 # m_axis_tdata is decoded from the record FIFO, whose clear cannot reach the
 # port within its budget. TDATA is read only while TVALID is high, and the
