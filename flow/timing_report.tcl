@@ -132,6 +132,21 @@ if {[llength [dict get $gates aclk]] != 1 || [llength [dict get $gates clk]] == 
   error "timing_report.tcl: clock gates not found"
 }
 
+# all_registers -data_pins also returns the clear pins, whose recovery and
+# removal checks sign-off times, so they are left out of the endpoints.
+set clear_names [dict create]
+foreach pin $clear_pins {
+  dict set clear_names [get_full_name $pin] 1
+}
+set data_pins [dict create clk {} aclk {}]
+foreach clock {clk aclk} {
+  foreach pin [all_registers -clock $clock -data_pins] {
+    if {![dict exists $clear_names [get_full_name $pin]]} {
+      dict lappend data_pins $clock $pin
+    }
+  }
+}
+
 set groups {}
 set found 0
 set missed 0
@@ -141,7 +156,7 @@ foreach {clock other} {clk aclk aclk clk} {
     error "timing_report.tcl: no single last stage in [dict get $synchronizer $clock]"
   }
   set judged [list \
-    "$clock>$other" [concat [all_registers -clock $other -data_pins] [dict get $gates $other]] \
+    "$clock>$other" [concat [dict get $data_pins $other] [dict get $gates $other]] \
     "$clock>outputs" [get_ports {s_axis_tready m_axis_tvalid s_axil_* irq}] \
     "$clock>m_axis_tdata" [get_ports {m_axis_tdata[*]}]]
   foreach {name to} $judged {
@@ -159,7 +174,7 @@ foreach {clock other} {clk aclk aclk clk} {
       [expr {$setup eq "none" ? "none" : [format %.3f $setup]}] \
       [expr {$hold eq "none" ? "none" : [format %.3f $hold]}]]
   }
-  set own [clear_worst max $from [concat [all_registers -clock $clock -data_pins] [dict get $gates $clock]]]
+  set own [clear_worst max $from [concat [dict get $data_pins $clock] [dict get $gates $clock]]]
   lappend groups [format "%s>%s(reported) setup %s" $clock $clock \
     [expr {$own eq "none" ? "none" : [format %.3f $own]}]]
 }
@@ -178,5 +193,5 @@ foreach group $groups {
   puts "CLEARARCS $mode $corner $group"
 }
 puts "CLEARARCS $mode $corner verdict $verdict ($missed of $found judged figures negative)"
-report_checks -path_delay max -through $clear_pins -to [concat [all_registers -clock aclk -data_pins] [all_outputs]] \
+report_checks -path_delay max -through $clear_pins -to [concat [dict get $data_pins aclk] [all_outputs]] \
   -group_path_count 3 -endpoint_path_count 1 -digits 3
