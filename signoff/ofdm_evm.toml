@@ -34,12 +34,6 @@ from   = ["rst_n", "aresetn"]
 modes  = ["func"]
 reason = "asynchronous resets, each released through a two-register synchronizer on its own clock"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "aresetn"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers and the tester holds both resets inactive"
-
 # ---------------------------------------------------------------- scan
 [[inserted]]
 ports  = ["scan_in*", "scan_out*"]
