@@ -461,7 +461,7 @@ Sine and cosine (12+1)         13      34
 =============================  ======  =======
 
 The phasor is ready at cycle 34, 12 cycles before it is needed. Ingress
-also holds the first data beat until the phasor is ready.
+also holds whatever beat follows the Pth pilot until the phasor is ready.
 
 The coefficient pass holds TREADY low from the edge that accepts the
 last beat of the Nth reference symbol. The last term reaches the
@@ -469,7 +469,8 @@ estimate SRAM at L12 (12 cycles), the pass issues 1,024 reads, and its
 pipeline writes the last coefficient 12 cycles after the last read.
 With the registered start pulse out of ingress and the registered TREADY
 back in it, TREADY is low for exactly 1,050 cycles, whatever N, against
-the 1,100 allowed. The bench checks every pass against both figures.
+the 1,100 allowed, unless a histogram clear that started during the pass
+ends later. The bench checks every pass against both figures.
 
 4.5 Clock gating
 ----------------

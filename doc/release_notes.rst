@@ -25,10 +25,157 @@ function is given in the design specification, its ports and registers
 in the interface datasheet, and what chip integration must do in the
 integration datasheet.
 
-2 Release 1.2
+2 Release 1.3
 =============
 
 2.1 Contents
+------------
+
+Release 1.3 is commit 27eba4d (tag v1.3). Its build was made by ``make
+views`` at commit 1296c0e in the project's build folder, with synthesis
+carried over from commit 7e0eae5, whose RTL and synthesis settings are
+the same; every stage from the floorplan on ran at commit 1296c0e.
+Commit dc4b5b6 adds the views of that build, commit 2b0e36a drops the
+shift mode's reset crossing from the sign-off configuration, and commit
+27eba4d renews the sign-off record and lists the open item. The
+release holds the RTL and its testbench, the constraints of both modes,
+the flow and sign-off configuration, and the hand-off views, which are
+listed in the integration datasheet, section 8. The run record "Release
+1.3 build and run" gives the builds and runs in full.
+
+2.2 Changes from release 1.2
+----------------------------
+
+The RTL mends five breaks of the design specification and the interface
+datasheet at the ports. Each has a check in the testbench that fails on
+release 1.2's RTL.
+
+* A symbol dropped for too few pilots no longer adds its pilot terms to
+  the next symbol's phase update (specification, section 2.5).
+* MODULATION, CLASS1, WINDOW_I, WINDOW_Q and STEP are latched at the
+  burst start, so a write or a host reset during the reference symbols
+  no longer applies to the current burst (specification, section 2.2).
+* With P = 0, TREADY stays low after a data symbol's TLAST while a host
+  memory read waits, for at most 13 cycles, so reads no longer starve
+  behind data symbols that come without the gap (interface datasheet,
+  section 3.1). A stream that keeps the gap never sees this.
+* A CLEAR written during a coefficient pass starts at once and runs
+  alongside the pass (interface datasheet, section 3.2).
+* SYMBOLS restarts at the burst start instead of at its pass (interface
+  datasheet, section 2.3).
+
+m_axis_tvalid now comes from a register. The flow times and repairs the
+reset clear arcs to the other clock domain and the ports, which sign-off
+leaves untimed, and ``make flow-timing`` judges them (specification,
+section 5.2). The shift mode holds rst_n and aresetn inactive by case
+analysis, as the tester does. The second hold round loads the antenna
+procedure that it calls, and the synthesis stamp includes SYNTH_ARGS.
+
+For chip integration: the pin positions moved within their edge regions
+(integration datasheet, section 2.2), and the Liberty headers give clk
+1.6008 ns at slow, 1.0417 typical and 0.7200 fast, and aclk 0.6340,
+0.4036 and 0.2774 ns (section 3.2). After a core reset the error sums
+and coefficients are not defined until a burst writes them again.
+
+2.3 Sign-off
+------------
+
+``signoff run signoff/ofdm_evm.toml --release`` at commit 27eba4d read
+the release build from 03:48:43 to 04:04:10 UTC on 22 December and
+ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofdm_evm: 31 passed; not applicable: frozen, levels, faults
+
+A first release run at commit 2b0e36a failed only its record check,
+since the shift mode's case analysis changed the counts of timed
+endpoints and exceptions. A record run (``--record``, SIGNOFF PASS) then
+renewed runs/signoff.csv with this build's figures, and the release run
+above compared against them. The project's own checks ran on the same
+build: the four-state reset check, scan shift through all eight chains,
+idle power (8.93%), clock arrival (every port-path register within
+0.5 ns of its clock's mean), the LEF against the GDS and the Liberty
+models against the block (every port within 8.2 ps) passed. Flow timing
+equals sign-off's in all six mode and corner pairs, and its clear-arc
+check misses at m_axis_tdata (section 2.6).
+
+2.4 Figures
+-----------
+
+The release's figures are given below against those of release 1.2.
+
+==============================  ==================================  ====================  ====================
+Target                          Required                            Release 1.3           Release 1.2
+==============================  ==================================  ====================  ====================
+Core clock, setup at slow       120 MHz (8.333 ns)                  +0.117 ns             +0.063 ns
+Hold, every corner and mode     no negative slack                   +0.041 ns (fast)      +0.051 ns (fast)
+Host clock                      60 MHz (16.666 ns)                  met                   met
+Scan shift                      25 MHz, eight chains                +17.82 ns setup       +4.873 ns setup
+Reset clear arcs                no negative slack                   miss at m_axis_tdata  not timed
+Throughput                      240 Mbins/s                         240.01 Mbins/s        240.01 Mbins/s
+Coefficient pass                TREADY low at most 1,100 cycles     1,050 cycles          1,050 cycles
+Outline                         die at most 3,408,200 um2           3,408,169 um2         3,408,169 um2
+Routing                         Metal1 to Metal5, no overflow       0 violations          0 violations
+Electrical limits               Liberty's and the kit's             no miss               no miss
+Static IR drop                  3% per rail                         0.090% (1.08 mV)      0.089% (1.07 mV)
+Workload power                  no limit                            64.48 mW              64.25 mW
+Idle power                      at most 15% of sustained            8.93%                 8.63%
+DRC, LVS, antennas              clean                               clean                 clean
+==============================  ==================================  ====================  ====================
+
+The shift mode's setup figure rose because the resets no longer reach
+the clear pins in that mode. The clock-power targets of release 1.2
+stay met: the clock network draws 9.44 mW in the workload (at most
+12.2), the idle standard cells 3.50 mW (at most 3.85), and clk reaches
+its registers 1.710 ns after the pin at slow (at most 1.8), with a
+spread of 0.410 ns (at most 0.5). repair_timing's messages gave 674, 20,
+33 and 0 hold buffers at the tree, global-route, ECO and hold-round
+stages, and the final database holds 727 hold cells (release 1.2: 648).
+
+2.5 Listed weaknesses
+---------------------
+
+* Mutants 11 and 26 survive sign-off's mutant check. Mutant 11 is a
+  redundant host_access read request of the estimate memory during a
+  histogram read, whose answer is not selected. Mutant 26 holds one bit
+  of the tracker's clock request at 1, which keeps its clock gate open
+  longer and changes nothing at the ports. No test was found that tells
+  either apart.
+* Clear-arc paths into the synchronizer's own clock domain are reported,
+  not judged (worst -4.72 ns at slow). Their registers are cleared by the
+  same edge, and the memories hold no defined contents across a reset.
+* The burst's modulation, class 1 range, window and STEP are taken one
+  clk cycle after its first beat, and SYMBOLS reads 0 about 11 clk cycles
+  after the first reference beat.
+* A histogram read that meets the start of a clear is answered before the
+  raster starts clearing by the pipeline's structure, with no spare cycle
+  and no assertion.
+* The release build was made in the project's build folder with
+  synthesis carried over from an earlier commit of the same RTL, not from
+  a clean clone, and a clean build of the release commit was not run.
+* The kit's extra DRC rules were not run on the release 1.3 GDS. They
+  passed on release 1.1's GDS, and a run on release 1.2's was stopped
+  unfinished.
+* The listed weaknesses of release 1.2 on the clock tree, the ECO's
+  reroutes, the idle-power dump filter and the Liberty models stand.
+
+The density rules of the kit's DRC were not checked on the block,
+because the flow inserts no metal fill and fill is left to the chip.
+
+2.6 Open items
+--------------
+
+Nothing is open at sign-off. One own check misses and stands in
+signoff/pending: the core reset's clear of the record FIFO reaches
+m_axis_tdata 2.961 ns after its output budget at slow and 0.010 ns after
+it at typical (met at fast). TDATA is read only while m_axis_tvalid is
+high, and the same edge clears m_axis_tvalid within its budget.
+
+3 Release 1.2
+=============
+
+3.1 Contents
 ------------
 
 Release 1.2 is commit 0d7c1ac (tag v1.2). Its build was made from a clean
@@ -42,7 +189,7 @@ are listed in the integration datasheet, section 8. The run records
 "Release 1.2 build and run" and "Clock-network power and latency" give
 the builds, the sign-off runs and the clock work in full.
 
-2.2 Changes from release 1.1
+3.2 Changes from release 1.1
 ----------------------------
 
 The RTL, the bench and its cases, the constraints, the sign-off
@@ -81,7 +228,7 @@ section 3.2, gives them. The LEF is unchanged. The clock pins load the chip's tr
 68.4). The
 clk-to-aclk relation at the pins is unchanged.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 ``signoff run signoff/ofdm_evm.toml --release`` at commit 0d7c1ac read
@@ -102,7 +249,7 @@ port-path register within 0.5 ns of its clock's mean), flow timing
 the GDS, and the Liberty models against the block (every port within
 9.4 ps). The run record "Release 1.2 build and run" gives each run.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 ==============================  ==================================  ====================  ====================
@@ -143,7 +290,7 @@ messages gave 556, 17, 34 and 13 hold buffers at the tree, global-route,
 ECO and hold-round stages (release 1.1: 100, 87 and 35), and the final
 database holds 648 hold cells (release 1.1: 1,185).
 
-2.5 Listed weaknesses
+3.5 Listed weaknesses
 ---------------------
 
 * clk and aclk are not balanced inside the block (1.704 against
@@ -183,16 +330,16 @@ database holds 648 hold cells (release 1.1: 1,185).
 The density rules of the kit's DRC were not checked on the block,
 because the flow inserts no metal fill and fill is left to the chip.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 Nothing is open at sign-off or in the project's own checks, and every
 target of release 1.2 is met.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.1 is commit db0de2b. Its build is that of commit b537d17, made
@@ -203,7 +350,7 @@ the hand-off views, which are listed in the integration datasheet,
 section 8. The run record "Release 1.1 build and run" gives the build
 and both sign-off runs in full.
 
-3.2 Changes from release 1.0
+4.2 Changes from release 1.0
 ----------------------------
 
 The RTL, the constraints, the sign-off configuration and the pin
@@ -226,7 +373,7 @@ diffusion area of a diode, and the Liberty models carry the new
 database's arcs. Chip integration that read release 1.0 must take the
 new LEF and Liberty models.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The release run read the build at commit db0de2b with ``signoff run
@@ -261,7 +408,7 @@ The sign-off run inside ``make signoff`` failed only the rebuilt check,
 because commit b537d17 still held the views of release 1.0. Commit
 db0de2b adds the new views.
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The targets of the requirements are listed below against the figures of
@@ -284,7 +431,7 @@ Idle power                      at most 15% of sustained            10.74%
 DRC, LVS, antennas              clean                               clean
 ==============================  ==================================  ==================================
 
-3.5 Listed weaknesses
+4.5 Listed weaknesses
 ---------------------
 
 The weaknesses below are known and listed.
@@ -316,12 +463,12 @@ The weaknesses below are known and listed.
 The density rules of the kit's DRC were not checked on the block,
 because the flow inserts no metal fill and fill is left to the chip.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 Nothing is open at sign-off or in the project's own checks.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 was commit 773ef78, with the build of commit 6d142fe. Its
@@ -330,5 +477,5 @@ release run ended ``SIGNOFF PASS ofdm_evm: 31 passed``, with setup
 DRC rules passed on its GDS in 2 h 27 min. One own check failed: the
 Liberty views were 28.1 ps (s_axis_tlast) and 27.1 ps (s_axis_tuser[11])
 from the block's own timing at the slow corner, against 20 ps, which
-release 1.1 mends (section 3.2). The run record "Release 1.0 build and
+release 1.1 mends (section 4.2). The run record "Release 1.0 build and
 run" gives that release in full.

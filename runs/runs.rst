@@ -290,6 +290,44 @@ stage does not give.
      - 0
      - 0
      - 1,899,100
+   * - release 1.3, registered TDATA (record "Release 1.3 build and run",
+       section 2)
+     - 02598d8
+     - global route, stopped by GRT-0116 after the repair
+     - \-
+     - \-
+     - \-
+     - congestion
+     - \-
+     - 1,909,640
+   * - release 1.3, first build (record "Release 1.3 build and run",
+       section 2)
+     - 7e0eae5
+     - final database; make flow-timing read recovery at -6.260 ns, stopped
+     - +0.088
+     - 0.000
+     - +0.044
+     - 0
+     - 0
+     - 1,907,552
+   * - release 1.3, global route
+     - 1296c0e
+     - global route (maximum RC estimate)
+     - -0.015
+     - -0.030
+     - +0.070
+     - 0
+     - \-
+     - 1,904,344
+   * - release 1.3, release run (record "Release 1.3 build and run")
+     - 1296c0e, read at 27eba4d
+     - GDS and views, whole sign-off run with --release, SIGNOFF PASS
+     - +0.117
+     - 0.000
+     - 0.041
+     - 0
+     - 0
+     - 1,905,064
 
 The records of the runs that decided something are listed below, with
 the record of the project's own checks failing on bad inputs.
@@ -310,11 +348,12 @@ Release 1.0 build and run                release_1_0.rst
 Release 1.1 build and run                release_1_1.rst
 Clock-network power and latency          clock_power.rst
 Release 1.2 build and run                release_1_2.rst
+Release 1.3 build and run                release_1_3.rst
 =======================================  ==================
 
 runs/signoff.csv is written by ``signoff run signoff/ofdm_evm.toml
 --record`` and holds the figures that sign-off's record check compares
-against. The current one is from the record run on the release 1.2 build
-at commit ff93bb8 (SIGNOFF PASS, 30 passed, record "Release 1.2 build and
-run"); the one before came from sign-off run 2. The runs of commits 4e2bb6a and 4973776 were
+against. The current one is from the record run on the release 1.3 build
+at commit 2b0e36a (record "Release 1.3 build and run"); the one before
+came from the record run on the release 1.2 build. The runs of commits 4e2bb6a and 4973776 were
 made in build/flow_v3 and build/flow_v4.
