@@ -153,7 +153,11 @@ stages, and the final database holds 727 hold cells (release 1.2: 648).
   and no assertion.
 * The release build was made in the project's build folder with
   synthesis carried over from an earlier commit of the same RTL, not from
-  a clean clone, and a clean build of the release commit was not run.
+  a clean clone. A clean clone of commit 44edf82, built by ``make signoff
+  NUM_CORES=12``, gave the same final database byte for byte and the
+  committed views, and its sign-off run ended SIGNOFF PASS (30 passed,
+  lock not applicable in that clone); its four-state reset check passed
+  and its other own checks were stopped unfinished.
 * The kit's extra DRC rules were not run on the release 1.3 GDS. They
   passed on release 1.1's GDS, and a run on release 1.2's was stopped
   unfinished.

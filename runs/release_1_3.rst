@@ -308,10 +308,29 @@ resets. The core reset reaches u_record/read_pointer 4.2 ns after the
 synchronizer's clock edge at slow, and the read multiplexer then takes
 2.5 ns to the port. This miss stands in signoff/pending.
 
-6 Not run
+6 Clean build
+=============
+
+A clean clone of commit 44edf82, with build/ a link to an empty folder,
+ran ``make signoff NUM_CORES=12`` from 04:05:19 UTC. Its 3_3_place,
+5_2_route and 6_final databases are byte for byte those of the release
+build (cmp), its GDS differs only in the header's date, and its six
+committed views are equal to the ones it built. Its sign-off run ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofdm_evm: 30 passed; not applicable: lock, frozen, levels, faults
+
+The lock check does not apply in that clone, which has no lock beside
+it. The make signoff target then went on to the own checks. The
+four-state reset check passed (XCHECK PASS), and the target was stopped
+in the scan-shift check at 05:17 UTC, so the own-check figures of
+section 5 are those of the release build.
+
+7 Not run
 =========
 
-The kit's extra DRC rules were not run on this GDS. A clean build of
-the release commit from a fresh clone was not run. The make signoff
-target was not run as one command: its stages ran by ``make views``,
-the sign-off command by hand, and each own check by its own target.
+The kit's extra DRC rules were not run on this GDS. On the release
+build, the make signoff target was not run as one command: its stages
+ran by ``make views``, the sign-off command by hand, and each own check
+by its own target.

@@ -163,7 +163,14 @@ the other domain and the ports is met in both modes at every corner.
 - The release build was not made from a clean clone. It ran in the
   project's build folder, with synthesis carried over from commit
   7e0eae5 (same RTL and settings), and every later stage ran at commit
-  1296c0e. A clean build of the release commit was not run.
+  1296c0e. A clean clone of commit 44edf82 was then built by `make
+  signoff NUM_CORES=12` from 04:05 UTC in a build folder of its own. Its
+  placed, routed and final databases are byte for byte the release
+  build's, its views equal the committed ones, and its sign-off run
+  ended SIGNOFF PASS (30 passed; lock not applicable, since that clone
+  has no lock to compare). Its four-state reset check passed, and its
+  other own checks were stopped unfinished, so the own-check figures
+  above are those of the release build.
 - The everyday sign-off configuration leaves out the kit's extra DRC
   rules (signoff/ofdm_evm.toml, [decks]). signoff/ofdm_evm_extra_drc.toml
   runs them on their own. They passed on release 1.1's GDS (8,595 s). On
