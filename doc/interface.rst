@@ -119,7 +119,8 @@ Offset  Name        Access  Reset       Fields
 0x24    WINDOW_Q    RW      0x3000      [13:0] bottom edge, signed, 2^-11
 0x28    STEP        RW      8           [3:0] pixel width 2^STEP, 0 to 8 (values above 8 act as 8)
 0x2C    SYMBOLS     RO      0           [15:0] records produced in the burst, held after
-                                        the burst ends, 0 from the next burst start
+                                        the burst ends, 0 from 11 clk cycles after the
+                                        next burst's first beat is accepted
 ======  ==========  ======  ==========  =========================================================================
 
 Bits outside the fields read 0, and a field reads back as written. A
@@ -166,7 +167,8 @@ written when it is read. A coefficient read is served only while no
 burst is writing coefficients, and during a data symbol it waits like
 the others.
 
-With P = 0 a data symbol can follow the last one at once. While a host
+With P = 0, a data symbol that comes without the 40-cycle gap (a
+malformed stream, section 3.5) can follow the last one at once. While a host
 read of a memory window waits when a data symbol ends, TREADY stays low
 after its TLAST until the read is issued, for at most 4 cycles for a
 coefficient read and 13 for an error-sum or histogram read. A stream
@@ -178,7 +180,8 @@ that keeps the 40-cycle gap never sees this hold.
 A CLEAR command waits for the next symbol boundary (after a TLAST, or at
 once when no symbol is in progress, as during a coefficient pass) and then holds TREADY low for 516
 to 528 cycles (the points in flight land, then 512 cycles of zero writes
-to all four histogram SRAMs). Points of the symbols before the boundary
+to all four histogram SRAMs). After a symbol of pilots only, the clear
+starts when its phase update has ended. Points of the symbols before the boundary
 are counted before the clear. A clear that starts during a coefficient pass runs
 alongside it, and TREADY rises when both have ended. A second CLEAR
 while one is pending or running is merged with it. A read while the CLEAR is still pending

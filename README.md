@@ -12,16 +12,17 @@ at 120 MHz with eight SRAMs.
 **Release 1.3 is commit 27eba4d (tag v1.3).** Its build, made by `make
 views` at commit 1296c0e in the project's build folder (synthesis
 carried over from commit 7e0eae5, whose RTL and synthesis inputs are the
-same), is signed off: `signoff run signoff/ofdm_evm.toml --release` at
-commit 27eba4d ended SIGNOFF PASS, with 31 checks passed and none
-open (run record "Release 1.3 build and run"). Commit dc4b5b6 adds the
-views of that build, commit 2b0e36a the sign-off configuration's
-crossing list for the shift mode, and commit 27eba4d the renewed sign-off
-record and the pending list. Release 1.3 mends five RTL defects at
-the ports (the pilot-sum restart, the burst settings, host reads behind
-back-to-back symbols, a CLEAR during the coefficient pass and the
-SYMBOLS count), two flow defects, and times the reset clear arcs that
-sign-off leaves untimed. One own check misses: the core reset's clear of
+same), was read by `signoff run signoff/ofdm_evm.toml --release` at
+commit 27eba4d, which ended SIGNOFF PASS, with 31 checks passed and none
+open (run record "Release 1.3 build and run"). The design is not signed
+off while the own-check miss below stands in signoff/pending. Commit
+dc4b5b6 adds the views of that build, commit 2b0e36a the sign-off
+configuration's crossing list for the shift mode, and commit 27eba4d
+the renewed sign-off record and the pending list. Release 1.3 mends
+five RTL defects at the ports (the pilot-sum restart, the burst
+settings, host reads behind back-to-back symbols, a CLEAR during the
+coefficient pass and the SYMBOLS count), two flow defects, and times
+the reset clear arcs that sign-off leaves untimed. One own check misses: the core reset's clear of
 the record FIFO reaches m_axis_tdata 2.961 ns after its budget at
 slow (section 2.2). Release 1.2 is commit 0d7c1ac (tag v1.2). The
 document "ofdm_evm release notes" lists what each release holds, its
@@ -134,9 +135,7 @@ the other domain and the ports is met in both modes at every corner.
   proves the split for every clear pin.
 - The burst's modulation, class 1 range, window and STEP are taken one
   clk cycle after its first beat, so a host write that lands in exactly
-  that cycle counts for the current burst. SYMBOLS reads 0 about 11 clk
-  cycles after the first reference beat is accepted, so a read in that
-  window still returns the previous burst's count.
+  that cycle counts for the current burst.
 - A histogram read that meets the start of a clear is answered before the
   raster starts clearing, by the pipeline's structure with no spare
   cycle. The bench checks the outcome, and no assertion checks it.
