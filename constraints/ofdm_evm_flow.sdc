@@ -55,11 +55,6 @@ set_false_path -setup -from [get_cells {u_core_reset/stage2*}] -through $clear_p
 set_false_path -setup -from [get_cells {u_host_reset/stage2*}] -through $clear_pins \
   -to [concat [dict get $data_pins aclk] $host_gate]
 
-# m_axis_tdata is decoded from the record FIFO, whose clear cannot reach the
-# port within its budget. TDATA is read only while TVALID is high, and the
-# same edge clears m_axis_tvalid, so these paths are not repaired.
-set_false_path -setup -through $clear_pins -to [get_ports {m_axis_tdata[*]}]
-
 # Test mode is constant in every signed-off mode, and the reset ports reach
 # the clear pins directly only in test mode, whose shift holds them inactive.
 set_false_path -setup -from [get_ports {rst_n aresetn test_mode}] -through $clear_pins

@@ -95,26 +95,34 @@ module record (
     assign read_next = read_pointer + {1'b0, pop};
     assign count_next = count + {2'b00, push} - {2'b00, pop};
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int index = 0; index < 4; index++) begin
-                entry[index] <= '0;
-            end
-        end else if (push) begin
+    // m_axis_tdata is decoded from the entries by the read pointer. The
+    // entries have no reset and the read pointer is cleared synchronously,
+    // so the core reset reaches m_axis_tdata only at a clock edge, through
+    // the read multiplexer. The read pointer is cleared one edge after the
+    // write pointer and count, while m_axis_tvalid is held low, so no pop
+    // meets the difference.
+    always_ff @(posedge clk) begin
+        if (push) begin
             entry[write_pointer] <= {symbols, phase, sum_next};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_pointer <= '0;
+        end else begin
+            read_pointer <= read_next;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= '0;
-            read_pointer <= '0;
             count <= '0;
         end else begin
             if (push) begin
                 write_pointer <= write_pointer + 2'd1;
             end
-            read_pointer <= read_next;
             count <= count_next;
         end
     end
@@ -170,6 +178,8 @@ module record (
     // Clock request
     // ------------------------------------------------------------------------
 
-    assign busy = symbol_start | burst_start | burst_held | (count != 3'd0) | (open != 3'd0);
+    // The clock also runs during a core reset, which clears the read pointer
+    // synchronously.
+    assign busy = ~rst_n | symbol_start | burst_start | burst_held | (count != 3'd0) | (open != 3'd0);
 
 endmodule
