@@ -1392,7 +1392,32 @@ module ofdm_evm_tb;
     check_case(1, 0, "full");
   endtask
 
-  // core reset alone: pending read, reads after release, mid-reference reset
+  // core reset with the source idle, then the whole case, whose records and results are checked
+  task automatic reset_and_run_case(input string what);
+    int errors;
+    int received;
+    core_reset_assert(1);
+    sink_mode = SINK_READY;
+    host_write(STATUS_ADDRESS, EVENT_BITS);
+    @(negedge clk);
+    core_reset_release();
+    wait_status_bit(CORE_READY_BIT, 1, 4 * CLEAR_CYCLES, {"CORE_READY before ", what});
+    wait_status_bit(READY_BIT, 1, 200, {"READY before ", what});
+    core_reset_settled();
+
+    errors   = record_errors;
+    received = records_received;
+    push_records();
+    push_case();
+    finish_stream(0, case_beats - 1, what);
+    if (record_errors != errors || records_received - received != case_record_count) begin
+      fail($sformatf("%s: %0d records received, %0d of them wrong, expected the case's %0d in order",
+                     what, records_received - received, record_errors - errors, case_record_count));
+    end
+    check_case(8, 0, what);
+  endtask
+
+  // core reset alone: pending read, reads after release, mid-reference reset, record FIFO part read or held
   task automatic test_core_reset();
     logic [31:0] data;
     logic [1:0]  response;
@@ -1404,6 +1429,7 @@ module ofdm_evm_tb;
     bit          pending;
     logic [31:0] busiest;
     int          hottest;
+    longint      poll_start;
 
     watchdog_limit = 300000;
     power_on_reset();
@@ -1532,6 +1558,37 @@ module ofdm_evm_tb;
     @(negedge clk);
     test_mode = 1'b0;
     host_check(HISTOGRAM0_BASE + 16'(4 * hottest), 32'h0, OKAY, "busiest pixel after a core reset in test mode");
+
+    // the case up to its first data symbol gives its first record
+    symbol = first_data_symbol();
+    expected_records.push_back(case_records[0]);
+    push_beats(0, symbol_last[symbol]);
+    finish_stream(0, symbol_last[symbol], "a burst of one data symbol");
+
+    // FIFO read position 1 at the reset
+    reset_and_run_case("avg1 after a core reset with one record read");
+
+    // one record read, then two held with m_axis_tready low
+    expected_records.push_back(case_records[0]);
+    push_beats(0, symbol_last[symbol + 2]);
+    wait_records(4 * stream_cycles(0, symbol_last[symbol]) + 20000,
+                 "the first record of a burst of three data symbols");
+    sink_mode = SINK_HOLD;
+    wait_stream(4 * stream_cycles(0, symbol_last[symbol + 2]) + 20000, "a burst of three data symbols");
+    poll_start = cycle;
+    host_read(SYMBOLS_ADDRESS, data, response);
+    while (data != 32'd3 && cycle - poll_start < 4000) begin
+      repeat (8) @(posedge clk);
+      host_read(SYMBOLS_ADDRESS, data, response);
+    end
+    if (data != 32'd3 || !m_axis_tvalid) begin
+      fail($sformatf("%0d records produced and m_axis_tvalid %0d before the core reset, expected 3 and 1",
+                     data, m_axis_tvalid));
+    end
+
+    // The reset withdraws the waiting record, which the sink would report as a handshake error.
+    record_checks = 0;
+    reset_and_run_case("avg1 after a core reset with two records waiting");
   endtask
 
   // host reset alone, with a CLEAR and a histogram read pending
