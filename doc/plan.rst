@@ -552,9 +552,9 @@ on, to the registers of the other domain and to the ports, in both
 modes. Paths into the synchronizer's own domain are not judged, because
 their registers are cleared by the same edge and the memories hold no
 defined contents across a reset. m_axis_tvalid is driven from a
-register. m_axis_tdata is decoded from the record FIFO, whose clear
-reaches the port after its budget, and it is read only while
-m_axis_tvalid is high.
+register. m_axis_tdata is decoded from the record FIFO, whose entries
+have no reset and whose read pointer is cleared synchronously, so the
+core reset reaches that port only at a clock edge.
 
 Every register of the handshakes between the domains is also cleared
 while the other domain is in reset, so a reset of one domain never

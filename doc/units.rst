@@ -183,12 +183,14 @@ host_addr, host_grant, host_rdata (32, the raw word) and host_rvalid.
 
 The record unit registers err_power of both lanes at L10 and adds them
 into the symbol sum with saturation. At err_end it pushes {index, phase,
-sum} into a four-entry FIFO, and err_abort discards the sum. The 3-bit
-credit output tells ingress how many records can still be started,
-counting symbols in flight. The record count, which gives SYMBOLS and
-the index, restarts when the first reference beat of a burst reaches
-L10, so records of the previous burst still in the lanes keep their
-index.
+sum} into a four-entry FIFO, and err_abort discards the sum. The FIFO's
+entries have no reset and its read pointer is cleared synchronously, so
+m_axis_tdata, decoded from the entries by the read pointer, changes only
+at a clock edge. The 3-bit credit output tells ingress how many records
+can still be started, counting symbols in flight. The record count,
+which gives SYMBOLS and the index, restarts when the first reference
+beat of a burst reaches L10, so records of the previous burst still in
+the lanes keep their index.
 
 3.8 host and host_access
 ------------------------
@@ -215,7 +217,9 @@ asserted.
 
 The top holds one clock_gate per group. The enable of each is the OR of
 the work the unit has next cycle: its input valids, its busy flags and
-pending host requests. The gates and the registers they clock are below.
+pending host requests. g_record is also enabled during a core reset,
+which clears the record FIFO's read pointer at a clock edge. The gates
+and the registers they clock are below.
 
 ================  ==========================================
 Gate              Clocks
