@@ -126,13 +126,13 @@ the findings above, are listed below with their fixes.
      - Each reset synchronizer asserts and releases at its own clock edge,
        so the other domain sees a synchronous signal that timing covers.
        The flow repairs the paths through the clear pins with the preset
-       and clear arcs on, and m_axis_tvalid comes from a register
-       (specification, section 5.2).
+       and clear arcs on, m_axis_tvalid comes from a register, and the
+       record FIFO's read pointer is cleared synchronously, so no clear
+       arc reaches m_axis_tdata (specification, section 5.2).
      - make flow-timing, clear-arc paths to the other domain and the
-       ports in both modes at slow, typical and fast: met at +1.055 ns
-       (clk to aclk) and +1.248 ns (aclk to clk), functional outputs
-       +2.022 ns at slow; m_axis_tdata misses by 2.961 ns at slow and
-       0.010 ns at typical, a listed open item (release 1.3 build)
+       ports in both modes at slow, typical and fast: met at +1.350 ns
+       (clk to aclk) and +1.990 ns (aclk to clk), functional outputs
+       +1.667 ns at slow, no path to m_axis_tdata (release 1.4 build)
    * - R2-3
      - The first complete burst after a core reset is lost, because ingress
        drops its whole first reference symbol.

@@ -241,8 +241,9 @@ A reset of one domain alone leaves the other running.
 While the core (rst_n) is in reset, and until the histogram clear that
 follows the reset has finished (512 cycles), s_axis_tready and
 m_axis_tvalid are low and host memory reads complete at once with
-SLVERR. Records in the FIFO are lost, and the error sums and
-coefficients are not defined until a burst writes them again. A core reset ends a burst without
+SLVERR. Records in the FIFO are lost, and m_axis_tdata is not defined
+until the next record. The error sums and coefficients are not defined
+until a burst writes them again. A core reset ends a burst without
 BURST_END. The first beat accepted after the clear is dropped up to the
 first TLAST, unless s_axis_tvalid was low when the clear ended
 (specification, section 2.2). Register accesses continue normally. A

@@ -25,10 +25,139 @@ function is given in the design specification, its ports and registers
 in the interface datasheet, and what chip integration must do in the
 integration datasheet.
 
-2 Release 1.3
+2 Release 1.4
 =============
 
 2.1 Contents
+------------
+
+Release 1.4 is commit cad32f9 (tag v1.4). Its build was made by ``make
+views`` at commit 78e5212 from an empty build folder, and commit 6b2e6d6
+adds its views. Commit cad32f9 removes the pending list, which is
+empty. The release holds the RTL and its testbench, the constraints of
+both modes, the flow and sign-off configuration, and the hand-off views,
+which are listed in the integration datasheet, section 8. The run record
+"Release 1.4 build and run" gives the build and runs in full.
+
+2.2 Changes from release 1.3
+----------------------------
+
+The record FIFO's entries have no reset, and its read pointer is
+cleared synchronously, with the record's clock running during a core
+reset. The core reset therefore reaches m_axis_tdata only at a clock
+edge, and release 1.3's one own-check miss, the clear arcs to
+m_axis_tdata, is gone (specification, section 5.2). The flow's
+constraints lose the false path that covered those arcs. The bench's
+core_reset run checks the records after a core reset with the FIFO part
+read, and with records waiting; both steps fail on a read pointer that
+the reset does not clear. m_axis_tdata, read only while m_axis_tvalid
+is high, has no defined value after a core reset until the next record
+(interface datasheet, section 3.7). The outline, the pin regions and the
+sign-off configuration are unchanged.
+
+For chip integration: the pin positions moved within their edge regions
+(integration datasheet, section 2.2), and the Liberty headers give new
+insertion delays (section 3.2). In test mode a core reset must span a
+rising clk edge, which clears the record FIFO's read pointer (integration
+datasheet, section 4.1).
+
+2.3 Sign-off
+------------
+
+``signoff run signoff/ofdm_evm.toml --release`` at commit 6b2e6d6 read
+the release build from 06:36:07 to 06:49:16 UTC on 22 December and
+ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofdm_evm: 31 passed; not applicable: frozen, levels, faults
+
+Its record check passed against the record of release 1.3, which was
+not renewed. The project's own checks ran on the same build and all
+passed: flow timing equal to sign-off's in all six mode and corner
+pairs, with every clear-arc group met; the four-state reset check; scan
+shift through all eight chains; idle power (8.98%); clock arrival
+(every port-path register within 0.5 ns of its clock's mean); the LEF
+against the GDS and the Liberty models against the block (every port
+within 8.2 ps).
+
+A clean clone of commit cad32f9, with an empty build folder, then ran
+``make signoff NUM_CORES=12`` from 06:50 to 08:02 UTC. Its sign-off run
+ended ``SIGNOFF PASS ofdm_evm: 31 passed``, the lock check included, and
+every own check passed. Its placed, routed and final databases are byte
+for byte the release build's, and its views equal the committed ones.
+The design is signed off.
+
+2.4 Figures
+-----------
+
+The release's figures are given below against those of release 1.3.
+
+==============================  ==================================  ====================  ====================
+Target                          Required                            Release 1.4           Release 1.3
+==============================  ==================================  ====================  ====================
+Core clock, setup at slow       120 MHz (8.333 ns)                  +0.126 ns             +0.117 ns
+Hold, every corner and mode     no negative slack                   +0.050 ns (fast)      +0.041 ns (fast)
+Host clock                      60 MHz (16.666 ns)                  met                   met
+Scan shift                      25 MHz, eight chains                +17.74 ns setup       +17.82 ns setup
+Reset clear arcs                no negative slack                   met                   miss at m_axis_tdata
+Throughput                      240 Mbins/s                         240.01 Mbins/s        240.01 Mbins/s
+Coefficient pass                TREADY low at most 1,100 cycles     1,050 cycles          1,050 cycles
+Outline                         die at most 3,408,200 um2           3,408,169 um2         3,408,169 um2
+Routing                         Metal1 to Metal5, no overflow       0 violations          0 violations
+Electrical limits               Liberty's and the kit's             no miss               no miss
+Static IR drop                  3% per rail                         0.079% (0.95 mV)      0.090% (1.08 mV)
+Workload power                  no limit                            64.03 mW              64.48 mW
+Idle power                      at most 15% of sustained            8.98%                 8.93%
+DRC, LVS, antennas              clean                               clean                 clean
+==============================  ==================================  ====================  ====================
+
+The clock-power targets of release 1.2 stay met: the clock network
+draws 9.08 mW in the workload (at most 12.2), the idle standard cells
+3.48 mW (at most 3.85), and clk reaches its registers 1.743 ns after the
+pin at slow (at most 1.8), with a spread of 0.303 ns (at most 0.5).
+repair_timing's messages gave 588, 21, 22 and 1 hold buffers at the
+tree, global-route, ECO and hold-round stages, and the final database
+holds 649 hold cells (release 1.3: 727).
+
+2.5 Listed weaknesses
+---------------------
+
+* Mutants 11 and 27 survive sign-off's mutant check. Mutant 11 is a
+  redundant host_access read request of the estimate memory during a
+  histogram read, whose answer is not selected. Mutant 27 (release
+  1.3's mutant 26) holds one bit of the tracker's clock request at 1,
+  which keeps its clock gate open longer and changes nothing at the
+  ports. No test was found that tells either apart.
+* Clear-arc paths into the synchronizer's own clock domain are reported,
+  not judged (worst -5.43 ns at slow). Their registers are cleared by the
+  same edge, and the memories hold no defined contents across a reset.
+* In test mode, rst_n clears the record FIFO's write pointer and count
+  directly and its read pointer only at a clk edge. No scan test
+  depends on it, and none checks it.
+* The bench's sink check for a withdrawn record is turned off around
+  the core reset with records waiting, since the reset lowers
+  m_axis_tvalid inside that check's window.
+* The release run leaves out the kit's extra DRC rules. They ran on
+  their own on the release 1.4 GDS (signoff/ofdm_evm_extra_drc.toml)
+  and passed, with 862 rules and no marker.
+* The listed weaknesses of release 1.3 on the burst settings' latch
+  cycle, the histogram read at the start of a clear, and those of
+  release 1.2 on the clock tree, the ECO's reroutes, the idle-power dump
+  filter and the Liberty models stand.
+
+The density rules of the kit's DRC were not checked on the block,
+because the flow inserts no metal fill and fill is left to the chip.
+
+2.6 Open items
+--------------
+
+Nothing is open at sign-off or in the project's own checks.
+
+3 Release 1.3
+=============
+
+3.1 Contents
 ------------
 
 Release 1.3 is commit 27eba4d (tag v1.3). Its build was made by ``make
@@ -43,7 +172,7 @@ the flow and sign-off configuration, and the hand-off views, which are
 listed in the integration datasheet, section 8. The run record "Release
 1.3 build and run" gives the builds and runs in full.
 
-2.2 Changes from release 1.2
+3.2 Changes from release 1.2
 ----------------------------
 
 The RTL mends five breaks of the design specification and the interface
@@ -77,7 +206,7 @@ For chip integration: the pin positions moved within their edge regions
 0.4036 and 0.2774 ns (section 3.2). After a core reset the error sums
 and coefficients are not defined until a burst writes them again.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 ``signoff run signoff/ofdm_evm.toml --release`` at commit 27eba4d read
@@ -98,9 +227,9 @@ idle power (8.93%), clock arrival (every port-path register within
 0.5 ns of its clock's mean), the LEF against the GDS and the Liberty
 models against the block (every port within 8.2 ps) passed. Flow timing
 equals sign-off's in all six mode and corner pairs, and its clear-arc
-check misses at m_axis_tdata (section 2.6).
+check misses at m_axis_tdata (section 3.6).
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The release's figures are given below against those of release 1.2.
@@ -133,7 +262,7 @@ spread of 0.410 ns (at most 0.5). repair_timing's messages gave 674, 20,
 33 and 0 hold buffers at the tree, global-route, ECO and hold-round
 stages, and the final database holds 727 hold cells (release 1.2: 648).
 
-2.5 Listed weaknesses
+3.5 Listed weaknesses
 ---------------------
 
 * Mutants 11 and 26 survive sign-off's mutant check. Mutant 11 is a
@@ -167,7 +296,7 @@ stages, and the final database holds 727 hold cells (release 1.2: 648).
 The density rules of the kit's DRC were not checked on the block,
 because the flow inserts no metal fill and fill is left to the chip.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 Nothing is open at sign-off. One own check misses and stands in
@@ -176,10 +305,10 @@ m_axis_tdata 2.961 ns after its output budget at slow and 0.010 ns after
 it at typical (met at fast). TDATA is read only while m_axis_tvalid is
 high, and the same edge clears m_axis_tvalid within its budget.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.2 is commit 0d7c1ac (tag v1.2). Its build was made from a clean
@@ -193,7 +322,7 @@ are listed in the integration datasheet, section 8. The run records
 "Release 1.2 build and run" and "Clock-network power and latency" give
 the builds, the sign-off runs and the clock work in full.
 
-3.2 Changes from release 1.1
+4.2 Changes from release 1.1
 ----------------------------
 
 The RTL, the bench and its cases, the constraints, the sign-off
@@ -232,7 +361,7 @@ section 3.2, gives them. The LEF is unchanged. The clock pins load the chip's tr
 68.4). The
 clk-to-aclk relation at the pins is unchanged.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 ``signoff run signoff/ofdm_evm.toml --release`` at commit 0d7c1ac read
@@ -253,7 +382,7 @@ port-path register within 0.5 ns of its clock's mean), flow timing
 the GDS, and the Liberty models against the block (every port within
 9.4 ps). The run record "Release 1.2 build and run" gives each run.
 
-3.4 Figures
+4.4 Figures
 -----------
 
 ==============================  ==================================  ====================  ====================
@@ -294,7 +423,7 @@ messages gave 556, 17, 34 and 13 hold buffers at the tree, global-route,
 ECO and hold-round stages (release 1.1: 100, 87 and 35), and the final
 database holds 648 hold cells (release 1.1: 1,185).
 
-3.5 Listed weaknesses
+4.5 Listed weaknesses
 ---------------------
 
 * clk and aclk are not balanced inside the block (1.704 against
@@ -334,16 +463,16 @@ database holds 648 hold cells (release 1.1: 1,185).
 The density rules of the kit's DRC were not checked on the block,
 because the flow inserts no metal fill and fill is left to the chip.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 Nothing is open at sign-off or in the project's own checks, and every
 target of release 1.2 is met.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.1 is commit db0de2b. Its build is that of commit b537d17, made
@@ -354,7 +483,7 @@ the hand-off views, which are listed in the integration datasheet,
 section 8. The run record "Release 1.1 build and run" gives the build
 and both sign-off runs in full.
 
-4.2 Changes from release 1.0
+5.2 Changes from release 1.0
 ----------------------------
 
 The RTL, the constraints, the sign-off configuration and the pin
@@ -377,7 +506,7 @@ diffusion area of a diode, and the Liberty models carry the new
 database's arcs. Chip integration that read release 1.0 must take the
 new LEF and Liberty models.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The release run read the build at commit db0de2b with ``signoff run
@@ -412,7 +541,7 @@ The sign-off run inside ``make signoff`` failed only the rebuilt check,
 because commit b537d17 still held the views of release 1.0. Commit
 db0de2b adds the new views.
 
-4.4 Figures
+5.4 Figures
 -----------
 
 The targets of the requirements are listed below against the figures of
@@ -435,7 +564,7 @@ Idle power                      at most 15% of sustained            10.74%
 DRC, LVS, antennas              clean                               clean
 ==============================  ==================================  ==================================
 
-4.5 Listed weaknesses
+5.5 Listed weaknesses
 ---------------------
 
 The weaknesses below are known and listed.
@@ -467,12 +596,12 @@ The weaknesses below are known and listed.
 The density rules of the kit's DRC were not checked on the block,
 because the flow inserts no metal fill and fill is left to the chip.
 
-4.6 Open items
+5.6 Open items
 --------------
 
 Nothing is open at sign-off or in the project's own checks.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 was commit 773ef78, with the build of commit 6d142fe. Its
@@ -481,5 +610,5 @@ release run ended ``SIGNOFF PASS ofdm_evm: 31 passed``, with setup
 DRC rules passed on its GDS in 2 h 27 min. One own check failed: the
 Liberty views were 28.1 ps (s_axis_tlast) and 27.1 ps (s_axis_tuser[11])
 from the block's own timing at the slow corner, against 20 ps, which
-release 1.1 mends (section 4.2). The run record "Release 1.0 build and
+release 1.1 mends (section 5.2). The run record "Release 1.0 build and
 run" gives that release in full.

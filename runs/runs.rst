@@ -328,6 +328,24 @@ stage does not give.
      - 0
      - 0
      - 1,905,064
+   * - release 1.4, global route
+     - 78e5212
+     - global route (maximum RC estimate)
+     - -0.094
+     - -0.534
+     - +0.080
+     - 0
+     - \-
+     - 1,902,297
+   * - release 1.4, release run (record "Release 1.4 build and run")
+     - 78e5212, read at 6b2e6d6
+     - GDS and views, whole sign-off run with --release, SIGNOFF PASS
+     - +0.126
+     - 0.000
+     - 0.050
+     - 0
+     - 0
+     - 1,903,114
 
 The records of the runs that decided something are listed below, with
 the record of the project's own checks failing on bad inputs.
@@ -349,11 +367,13 @@ Release 1.1 build and run                release_1_1.rst
 Clock-network power and latency          clock_power.rst
 Release 1.2 build and run                release_1_2.rst
 Release 1.3 build and run                release_1_3.rst
+Release 1.4 build and run                release_1_4.rst
 =======================================  ==================
 
 runs/signoff.csv is written by ``signoff run signoff/ofdm_evm.toml
 --record`` and holds the figures that sign-off's record check compares
 against. The current one is from the record run on the release 1.3 build
-at commit 2b0e36a (record "Release 1.3 build and run"); the one before
+at commit 2b0e36a (record "Release 1.3 build and run"), and the release
+1.4 run passed its record check against it; the one before
 came from the record run on the release 1.2 build. The runs of commits 4e2bb6a and 4973776 were
 made in build/flow_v3 and build/flow_v4.
