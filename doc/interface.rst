@@ -172,7 +172,8 @@ malformed stream, section 3.5) can follow the last one at once. While a host
 read of a memory window waits when a data symbol ends, TREADY stays low
 after its TLAST until the read is issued, for at most 4 cycles for a
 coefficient read and 13 for an error-sum or histogram read. A stream
-that keeps the 40-cycle gap never sees this hold.
+that keeps the 40-cycle gap sees this hold only where a reference symbol
+follows a data symbol at once.
 
 3.2 Histogram clear against bursts
 ----------------------------------
