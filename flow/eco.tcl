@@ -8,9 +8,10 @@
 # rather than by no wire at all; the constraints are read once the wires
 # are. A database with nothing to mend passes through unchanged; otherwise
 # fillers go, buffers go in at slow clock pins and heavily loaded SRAM
-# outputs, the repairs run, changed cells are legalized among locked ones,
-# touched nets are rerouted, and at most eco_antenna_rounds rounds of
-# diodes follow. Writes 5_3_eco.odb.
+# outputs, the repairs run (setup also where the buffers leave it below the
+# repair margin), changed cells are legalized among locked ones,
+# the pin diodes follow their pins, touched nets are rerouted, and at most
+# eco_antenna_rounds rounds of diodes follow. Writes 5_3_eco.odb.
 
 # Repair margins against the scaled extraction (ns)
 set eco_setup_margin 0.05
@@ -28,6 +29,7 @@ set eco_antenna_rounds 2
 
 source flow/libraries.tcl
 source flow/port_buffers.tcl
+source flow/pin_diodes.tcl
 read_db $::env(FLOW_DIR)/5_2_route.odb
 source flow/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -219,6 +221,15 @@ if {$setup_bad || $hold_bad || $slew_bad || $cap_bad || [llength $slow_clock_pin
   global_connect
   eco_parasitics 5_3_eco_before
 
+  # A buffer at a slow clock pin delays that pin's clock, and with it the
+  # SRAM's read path, so setup is read again after the buffers: the setup
+  # repair also runs where they leave it below the repair margin.
+  set setup_after_buffers [expr {[sta::worst_slack_cmd max] * 1e9}]
+  puts [format "ECO after the buffers setup %.3f" $setup_after_buffers]
+  if {$setup_after_buffers < $eco_setup_margin} {
+    set setup_bad 1
+  }
+
   # Slew and capacitance limits first, against Liberty's values with the
   # flow's margin, since the new wires are routed only after the repair. It
   # runs even with no miss, for nets that lie within the margin.
@@ -226,9 +237,14 @@ if {$setup_bad || $hold_bad || $slew_bad || $cap_bad || [llength $slow_clock_pin
   if {$hold_bad} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
   }
+  # No buffer removal: in the incremental route, merging the nets around a
+  # removed buffer stops the global router (GRT-0703).
   if {$setup_bad} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   }
+  # The diodes follow their pins onto the nets that the buffers made, and a
+  # new gate on an SRAM output gets one (flow/pin_diodes.tcl).
+  set diodes [pin_diodes_update]
 
   # ---------------------------------------------------------------- legalize
   # Unchanged cells are locked, so only new and resized ones move.
@@ -245,6 +261,7 @@ if {$setup_bad || $hold_bad || $slew_bad || $cap_bad || [llength $slow_clock_pin
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  pin_diodes_fix [dict get $diodes new]
 
   # ---------------------------------------------------------------- touched nets
   set touched {}
@@ -255,6 +272,12 @@ if {$setup_bad || $hold_bad || $slew_bad || $cap_bad || [llength $slow_clock_pin
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
       dict set touched [$net getName] $net
+    }
+  }
+  foreach name [dict get $diodes touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
   puts "ECO changed cells [expr {[llength [$block getInsts]] - [dict size $before]}] new, touched nets [dict size $touched]"
@@ -284,6 +307,7 @@ if {$setup_bad || $hold_bad || $slew_bad || $cap_bad || [llength $slow_clock_pin
     incr rounds
   }
   check_placement -verbose
+  check_pin_diodes
 
   # The database is written before extraction, which drops the router's
   # patches.

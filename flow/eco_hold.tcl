@@ -8,7 +8,8 @@
 # +0.026 ns at fast, against a repair margin of 0.04 ns. Where hold at fast
 # or slow is below hold_trigger, this round repairs hold again against the
 # routed wires with hold_margin, legalizes the new cells among locked ones,
-# reroutes the touched nets, and repeats the ECO's antenna rounds. A
+# lets the pin diodes follow their pins, reroutes the touched nets, and
+# repeats the ECO's antenna rounds. A
 # database with every hold slack at or above hold_trigger passes through
 # unchanged. Writes 5_4_hold.odb.
 
@@ -20,6 +21,7 @@ set antenna_rounds 2
 
 source flow/libraries.tcl
 source flow/port_buffers.tcl
+source flow/pin_diodes.tcl
 read_db $::env(FLOW_DIR)/5_3_eco.odb
 source flow/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -76,6 +78,7 @@ if {$worst_hold < $hold_trigger} {
   # the repair), so the parasitics are read again first.
   hold_parasitics 5_4_hold_before
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+  set diodes [pin_diodes_update]
 
   # Unchanged cells are locked, so only new and resized ones move.
   set locked {}
@@ -91,6 +94,7 @@ if {$worst_hold < $hold_trigger} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  pin_diodes_fix [dict get $diodes new]
 
   set touched {}
   foreach inst [$block getInsts] {
@@ -100,6 +104,12 @@ if {$worst_hold < $hold_trigger} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
       dict set touched [$net getName] $net
+    }
+  }
+  foreach name [dict get $diodes touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
   puts "HOLD changed cells [expr {[llength [$block getInsts]] - [dict size $before]}] new, touched nets [dict size $touched]"
@@ -129,6 +139,7 @@ if {$worst_hold < $hold_trigger} {
     incr rounds
   }
   check_placement -verbose
+  check_pin_diodes
 
   # Written before extraction, which drops the router's patches
   write_db $::env(FLOW_DIR)/5_4_hold.odb

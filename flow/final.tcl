@@ -4,6 +4,7 @@
 
 source flow/libraries.tcl
 source flow/port_buffers.tcl
+source flow/pin_diodes.tcl
 read_db $::env(FLOW_DIR)/5_4_hold.odb
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
@@ -15,6 +16,7 @@ filler_placement -prefix FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_port_buffers 0
+check_pin_diodes
 
 write_db $::env(FLOW_DIR)/6_final.odb
 write_def $::env(FLOW_DIR)/6_final.def

@@ -70,11 +70,11 @@ place: $(FLOW_DIR)/3_3_place.odb
 
 # ------------------------------------------------------------------ clock tree and routing
 $(eval $(call stage,4_cts,flow/cts.tcl,$(FLOW_DIR)/3_3_place.odb))
-$(eval $(call stage,5_1_global_route,flow/global_route.tcl,$(FLOW_DIR)/4_cts.odb))
+$(eval $(call stage,5_1_global_route,flow/global_route.tcl,flow/pin_diodes.tcl $(FLOW_DIR)/4_cts.odb))
 $(eval $(call stage,5_2_route,flow/detail_route.tcl,$(FLOW_DIR)/5_1_global_route.odb))
-$(eval $(call stage,5_3_eco,flow/eco.tcl,flow/extract.tcl $(FLOW_DIR)/5_2_route.odb))
-$(eval $(call stage,5_4_hold,flow/eco_hold.tcl,flow/extract.tcl $(FLOW_DIR)/5_3_eco.odb))
-$(eval $(call stage,6_final,flow/final.tcl,flow/extract.tcl $(FLOW_DIR)/5_4_hold.odb))
+$(eval $(call stage,5_3_eco,flow/eco.tcl,flow/pin_diodes.tcl flow/extract.tcl $(FLOW_DIR)/5_2_route.odb))
+$(eval $(call stage,5_4_hold,flow/eco_hold.tcl,flow/pin_diodes.tcl flow/extract.tcl $(FLOW_DIR)/5_3_eco.odb))
+$(eval $(call stage,6_final,flow/final.tcl,flow/pin_diodes.tcl flow/extract.tcl $(FLOW_DIR)/5_4_hold.odb))
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_2_route.odb

@@ -4,6 +4,7 @@
 
 source flow/libraries.tcl
 source flow/port_buffers.tcl
+source flow/pin_diodes.tcl
 read_db $::env(FLOW_DIR)/4_cts.odb
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
@@ -12,6 +13,13 @@ foreach sdc $::env(FLOW_SDC) {
 source flow/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------ pin diodes
+# A diode beside each SRAM input and each gate that an SRAM output drives
+# (flow/pin_diodes.tcl), before the first route
+set diodes [pin_diodes_update]
+pin_diodes_legalize [dict get $diodes new]
+global_connect
 
 # ------------------------------------------------------------------ route
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -37,8 +45,14 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# The repairs may put a buffer at a diode's pin: the diode follows its pin,
+# and a new gate on an SRAM output gets one.
+set diodes [pin_diodes_update]
 detailed_placement
+pin_diodes_fix [dict get $diodes new]
+global_connect
 global_route -end_incremental
+check_pin_diodes
 
 # ------------------------------------------------------------------ antennas
 repair_antennas_all_nets $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
