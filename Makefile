@@ -8,7 +8,7 @@ CONFIG  ?= signoff/ofdm_evm.toml
 OUT     ?= build
 
 .PHONY: all ci model-test cases bench xcheck scan-shift idle-power clock-report clock-tree-report flow-timing \
-        signoff layout-image check-lef check-liberty check-views
+        antenna-gds signoff layout-image check-lef check-liberty check-views
 
 all: ci
 
@@ -78,6 +78,13 @@ flow-timing: $(FLOW_DIR)/6_final.odb
 	cat $(OUT)/own_checks/flow_timing.txt $(OUT)/own_checks/clear_arcs.txt
 	test $$(grep -c ' verdict MET' $(OUT)/own_checks/clear_arcs.txt) -eq 6
 
+# The kit's antenna rules on the GDS, the SRAMs' own wire and gates
+# included, with a driver or diode counted only from the metal that joins
+# it (tests/antenna_gds.sh). It takes over half an hour.
+ANTENNA_THREADS ?= $(NUM_CORES)
+antenna-gds: $(FLOW_DIR)/6_final.gds
+	bash tests/antenna_gds.sh $< $(DESIGN_NAME) $(OUT)/own_checks/antenna $(ANTENNA_THREADS)
+
 # ------------------------------------------------------------------ sign-off
 # The whole level from the checkout to GDS and views, then the sign-off
 # command and the project's own checks. Every step runs even after a
@@ -91,6 +98,7 @@ signoff: gds views
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) flow-timing || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) antenna-gds || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------ continuous integration

@@ -84,6 +84,28 @@ check printed and its exit status.
        {s_axis_tuser[9]:325}``, ``Error: ... 4 port buffers stand beyond
        100 um``
      - 1 (openroad), 2 (make)
+   * - Pin diodes (flow/pin_diodes.tcl, check_pin_diodes), run on
+       23 December with the script of release 1.5
+     - final database of a build of commit a47557f (release 1.4's RTL and
+       flow), which has no pin diodes
+     - ``Error: ... PINDIODES 2438 pins have no diode``
+     - 1 (openroad)
+   * - Antenna rules on the GDS (tests/antenna_gds.sh), run on 23
+       December; its report was read again by the reader of release 1.5,
+       whose item lines are quoted
+     - GDS of the same build of commit a47557f
+     - ``ANTENNAGDS deck ran in 1110 s on 3 threads``, four items on each
+       of Ant.b_Metal3 to Ant.b_TopMetal2, such as ``ANTENNAGDS item
+       Ant.b_Metal3 at (1926.69, 1128.38) to (1926.82, 1129.37) ratio 228.6
+       (sum_m1_m3; layers m1 0.9 m2 92.6 m3 135.1 v1 0.4 v2 0.2 v3 0.2)``,
+       then ``ANTENNAGDS rule Ant.b_Metal3 items 4 worst ratio 228.6`` and
+       ``ANTENNAGDS FAIL: 20 antenna items``
+     - 1
+   * - Antenna report reader (tests/antenna_report.py)
+     - that run's report with the category of rule Ant.g taken out
+     - ``ANTENNAGDS FAIL: the report lacks 1 of the deck's 31 rules:
+       Ant.g``
+     - 1
 
 3 Figures on estimated parasitics
 =================================
