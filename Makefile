@@ -8,7 +8,7 @@ CONFIG  ?= signoff/ofdm_evm.toml
 OUT     ?= build
 
 .PHONY: all ci model-test cases bench xcheck scan-shift idle-power clock-report clock-tree-report flow-timing \
-        antenna-gds signoff layout-image check-lef check-liberty check-views
+        antenna-gds signoff layout-image layout-image-diodes check-lef check-liberty check-views
 
 all: ci
 
@@ -111,6 +111,13 @@ IMAGE_ODB ?= $(FLOW_DIR)/6_final.odb
 
 layout-image:
 	IMAGE_ODB=$(IMAGE_ODB) IMAGE=$(abspath runs/layout.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/layout_image_start.tcl
+
+# The antenna diodes along hist_l1_c0's pin edge around A_ADDR[7], with
+# the macro's outline and no other cell or wire
+layout-image-diodes:
+	IMAGE_ODB=$(IMAGE_ODB) IMAGE=$(abspath runs/layout_pin_diodes.png) QT_QPA_PLATFORM=offscreen \
+	  IMAGE_AREA="1880 1170 1980 1240" IMAGE_RESOLUTION=0.1 \
 	  openroad -no_init -exit flow/layout_image_start.tcl
 
 # ------------------------------------------------------------------ own checks of the views
