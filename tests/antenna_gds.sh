@@ -27,7 +27,11 @@ test -f "$gds" || { echo "ANTENNAGDS no GDS $gds"; exit 1; }
 test -f "$kit_deck" || { echo "ANTENNAGDS no deck $kit_deck"; exit 1; }
 command -v klayout >/dev/null || { echo "ANTENNAGDS no klayout"; exit 1; }
 
+# KLayout takes a relative report path from the layout's folder, so every
+# path is made absolute.
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 deck=$out/antenna_strict.drc
 report=$out/antenna_strict.lyrdb
 rm -f "$deck" "$report" "$out/antenna_strict.log"
