@@ -25,10 +25,126 @@ function is given in the design specification, its ports and registers
 in the interface datasheet, and what chip integration must do in the
 integration datasheet.
 
-2 Release 1.4
+2 Release 1.5
 =============
 
 2.1 Contents
+------------
+
+Release 1.5 is tag v1.5, the commit that records it. Its build lies in the
+project's build folder: the stages up to the clock tree from a clean
+build of commit a47557f, whose inputs to them are unchanged, and global
+routing onwards with the flow of commit 2bc44ad. Commit a90db92 adds its
+views, and a clean clone of commit a90db92 rebuilt every stage (section
+2.3). The release holds the RTL and its testbench, the constraints of
+both modes, the flow and sign-off configuration, and the hand-off views,
+which are listed in the integration datasheet, section 8. The run record
+"Release 1.5 build and run" gives the build and runs in full.
+
+2.2 Changes from release 1.4
+----------------------------
+
+Release 1.4's GDS broke the kit's antenna rule at two SRAM inputs when
+the macros' own wire and gates are counted, which check_antennas does
+not do: hist_l1_c0 A_ADDR[7] read 228.6 on Metal3 and above, and an
+input of est_odd 214.5, against 200. Release 1.5 gives each SRAM input
+and each cell input that an SRAM output drives an antenna diode of its
+own beside the pin, 2,437 in all, which follow their pins through every
+later repair. The ECO reads setup again after its clock-pin buffers and
+repairs it there, without buffer removal. ``make antenna-gds`` runs the
+kit's antenna deck on the whole GDS in a strict form, where a diode or
+driver protects a gate only from the layer that joins it, and ``make
+signoff`` includes it. The RTL, the outline, the pins, the LEF and the
+sign-off configuration are unchanged.
+
+For chip integration: the Liberty models have new arcs and insertion
+delays (integration datasheet, section 3.2), and the LEF is the same.
+
+2.3 Sign-off
+------------
+
+``signoff run signoff/ofdm_evm.toml --release -j 3`` at commit a90db92
+read the release build from 08:45:27 to 09:23:01 UTC on 23 December and
+ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofdm_evm: 31 passed; not applicable: frozen, levels, faults
+
+Its record check passed against the record of release 1.3, which was
+not renewed. The kit's antenna rules on the whole GDS, in strict form
+(``make antenna-gds``), ran on the release GDS and gave no item.
+
+A clean clone of commit a90db92 then ran ``make signoff NUM_CORES=12`` from an empty build folder: its sign-off run ended SIGNOFF PASS (31 passed, lock included), its databases equal the release build's, and every own check passed but the antenna check on the GDS, which failed since KLayout could not write a report at a relative path. With that path made absolute (commit 5fa6fdd), ``make antenna-gds`` in the same clone passed (31 rules, no item). No single ``make signoff`` has yet passed as a whole at 5fa6fdd.
+
+2.4 Figures
+-----------
+
+The release's figures are given below against those of release 1.4.
+
+==============================  ==================================  ====================  ====================
+Target                          Required                            Release 1.5           Release 1.4
+==============================  ==================================  ====================  ====================
+Core clock, setup at slow       120 MHz (8.333 ns)                  +0.119 ns             +0.126 ns
+Hold, every corner and mode     no negative slack                   +0.045 ns (fast)      +0.050 ns (fast)
+Host clock                      60 MHz (16.666 ns)                  met                   met
+Scan shift                      25 MHz, eight chains                +17.75 ns setup       +17.74 ns setup
+Reset clear arcs                no negative slack                   met                   met
+Throughput                      240 Mbins/s                         240.01 Mbins/s        240.01 Mbins/s
+Coefficient pass                TREADY low at most 1,100 cycles     1,050 cycles          1,050 cycles
+Outline                         die at most 3,408,200 um2           3,408,169 um2         3,408,169 um2
+Routing                         Metal1 to Metal5, no overflow       0 violations          0 violations
+Electrical limits               Liberty's and the kit's             no miss               no miss
+Static IR drop                  3% per rail                         0.077% (0.93 mV)      0.079% (0.95 mV)
+Workload power                  no limit                            64.05 mW              64.03 mW
+Idle power                      at most 15% of sustained            8.96%                 8.98%
+DRC, LVS, antennas              clean                               clean                 clean
+Antennas on the GDS, strict     no item                             no item               20 items, 2 nets
+==============================  ==================================  ====================  ====================
+
+The release 1.4 antenna figure is that of a clean build of commit
+a47557f, whose GDS equals release 1.4's in size; it was not run on
+release 1.4 itself. The clock-power targets of release 1.2 stay met:
+the clock network draws 9.09 mW in the workload (at most 12.2), the idle
+standard cells 3.47 mW (at most 3.85), and clk reaches its registers
+1.715 ns after the pin at slow (at most 1.8), with a spread of
+0.338 ns (at most 0.5). repair_timing's messages gave 588, 25, 0
+and 1 hold buffers at the tree, global-route, ECO and hold-round stages,
+and the final database holds 655 hold cells (release 1.4: 649).
+
+2.5 Listed weaknesses
+---------------------
+
+* The strict antenna check is the project's own script; the sign-off
+  command's antenna check judges each SRAM pin by its LEF values. The
+  deck reports only ratios at or above a rule's limit, so the margin of
+  the worst net below 200 is not measured.
+* The diode on coef_odd's clock pin slows the edge of its clock gate,
+  the kit's only size, so the ECO buffers that pin and the memory's read
+  path loses about 0.1 ns of clock; setup at slow is +0.119 ns.
+* At the inner SRAMs the pin diodes stand in the macro's halo, whose
+  band of rows they take is open to later legalization.
+* Mutants 11 and 27 survive sign-off's mutant check (section 3.5).
+* The listed weaknesses of release 1.4 stand: the clear-arc paths into
+  the synchronizer's own domain, the test-mode reset of the record
+  FIFO's read pointer, and the bench's sink check around a core reset,
+  with those of releases 1.3 and 1.2 that section 3.5 names.
+* The release run leaves out the kit's extra DRC rules. They ran on
+  their own on the release 1.5 GDS (signoff/ofdm_evm_extra_drc.toml)
+  and passed, with 862 rules and no marker.
+
+The density rules of the kit's DRC were not checked on the block,
+because the flow inserts no metal fill and fill is left to the chip.
+
+2.6 Open items
+--------------
+
+Nothing is open at sign-off or in the project's own checks.
+
+3 Release 1.4
+=============
+
+3.1 Contents
 ------------
 
 Release 1.4 is commit cad32f9 (tag v1.4). Its build was made by ``make
@@ -39,7 +155,7 @@ both modes, the flow and sign-off configuration, and the hand-off views,
 which are listed in the integration datasheet, section 8. The run record
 "Release 1.4 build and run" gives the build and runs in full.
 
-2.2 Changes from release 1.3
+3.2 Changes from release 1.3
 ----------------------------
 
 The record FIFO's entries have no reset, and its read pointer is
@@ -61,7 +177,7 @@ insertion delays (section 3.2). In test mode a core reset must span a
 rising clk edge, which clears the record FIFO's read pointer (integration
 datasheet, section 4.1).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 ``signoff run signoff/ofdm_evm.toml --release`` at commit 6b2e6d6 read
@@ -88,7 +204,7 @@ every own check passed. Its placed, routed and final databases are byte
 for byte the release build's, and its views equal the committed ones.
 The design is signed off.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The release's figures are given below against those of release 1.3.
@@ -120,7 +236,7 @@ repair_timing's messages gave 588, 21, 22 and 1 hold buffers at the
 tree, global-route, ECO and hold-round stages, and the final database
 holds 649 hold cells (release 1.3: 727).
 
-2.5 Listed weaknesses
+3.5 Listed weaknesses
 ---------------------
 
 * Mutants 11 and 27 survive sign-off's mutant check. Mutant 11 is a
@@ -149,15 +265,15 @@ holds 649 hold cells (release 1.3: 727).
 The density rules of the kit's DRC were not checked on the block,
 because the flow inserts no metal fill and fill is left to the chip.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 Nothing is open at sign-off or in the project's own checks.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.3 is commit 27eba4d (tag v1.3). Its build was made by ``make
@@ -172,7 +288,7 @@ the flow and sign-off configuration, and the hand-off views, which are
 listed in the integration datasheet, section 8. The run record "Release
 1.3 build and run" gives the builds and runs in full.
 
-3.2 Changes from release 1.2
+4.2 Changes from release 1.2
 ----------------------------
 
 The RTL mends five breaks of the design specification and the interface
@@ -206,7 +322,7 @@ For chip integration: the pin positions moved within their edge regions
 0.4036 and 0.2774 ns (section 3.2). After a core reset the error sums
 and coefficients are not defined until a burst writes them again.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 ``signoff run signoff/ofdm_evm.toml --release`` at commit 27eba4d read
@@ -229,7 +345,7 @@ models against the block (every port within 8.2 ps) passed. Flow timing
 equals sign-off's in all six mode and corner pairs, and its clear-arc
 check misses at m_axis_tdata (section 3.6).
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The release's figures are given below against those of release 1.2.
@@ -262,7 +378,7 @@ spread of 0.410 ns (at most 0.5). repair_timing's messages gave 674, 20,
 33 and 0 hold buffers at the tree, global-route, ECO and hold-round
 stages, and the final database holds 727 hold cells (release 1.2: 648).
 
-3.5 Listed weaknesses
+4.5 Listed weaknesses
 ---------------------
 
 * Mutants 11 and 26 survive sign-off's mutant check. Mutant 11 is a
@@ -296,7 +412,7 @@ stages, and the final database holds 727 hold cells (release 1.2: 648).
 The density rules of the kit's DRC were not checked on the block,
 because the flow inserts no metal fill and fill is left to the chip.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 Nothing is open at sign-off. One own check misses and stands in
@@ -305,10 +421,10 @@ m_axis_tdata 2.961 ns after its output budget at slow and 0.010 ns after
 it at typical (met at fast). TDATA is read only while m_axis_tvalid is
 high, and the same edge clears m_axis_tvalid within its budget.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.2 is commit 0d7c1ac (tag v1.2). Its build was made from a clean
@@ -322,7 +438,7 @@ are listed in the integration datasheet, section 8. The run records
 "Release 1.2 build and run" and "Clock-network power and latency" give
 the builds, the sign-off runs and the clock work in full.
 
-4.2 Changes from release 1.1
+5.2 Changes from release 1.1
 ----------------------------
 
 The RTL, the bench and its cases, the constraints, the sign-off
@@ -361,7 +477,7 @@ section 3.2, gives them. The LEF is unchanged. The clock pins load the chip's tr
 68.4). The
 clk-to-aclk relation at the pins is unchanged.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 ``signoff run signoff/ofdm_evm.toml --release`` at commit 0d7c1ac read
@@ -382,7 +498,7 @@ port-path register within 0.5 ns of its clock's mean), flow timing
 the GDS, and the Liberty models against the block (every port within
 9.4 ps). The run record "Release 1.2 build and run" gives each run.
 
-4.4 Figures
+5.4 Figures
 -----------
 
 ==============================  ==================================  ====================  ====================
@@ -423,7 +539,7 @@ messages gave 556, 17, 34 and 13 hold buffers at the tree, global-route,
 ECO and hold-round stages (release 1.1: 100, 87 and 35), and the final
 database holds 648 hold cells (release 1.1: 1,185).
 
-4.5 Listed weaknesses
+5.5 Listed weaknesses
 ---------------------
 
 * clk and aclk are not balanced inside the block (1.704 against
@@ -463,16 +579,16 @@ database holds 648 hold cells (release 1.1: 1,185).
 The density rules of the kit's DRC were not checked on the block,
 because the flow inserts no metal fill and fill is left to the chip.
 
-4.6 Open items
+5.6 Open items
 --------------
 
 Nothing is open at sign-off or in the project's own checks, and every
 target of release 1.2 is met.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Contents
+6.1 Contents
 ------------
 
 Release 1.1 is commit db0de2b. Its build is that of commit b537d17, made
@@ -483,7 +599,7 @@ the hand-off views, which are listed in the integration datasheet,
 section 8. The run record "Release 1.1 build and run" gives the build
 and both sign-off runs in full.
 
-5.2 Changes from release 1.0
+6.2 Changes from release 1.0
 ----------------------------
 
 The RTL, the constraints, the sign-off configuration and the pin
@@ -506,7 +622,7 @@ diffusion area of a diode, and the Liberty models carry the new
 database's arcs. Chip integration that read release 1.0 must take the
 new LEF and Liberty models.
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 The release run read the build at commit db0de2b with ``signoff run
@@ -541,7 +657,7 @@ The sign-off run inside ``make signoff`` failed only the rebuilt check,
 because commit b537d17 still held the views of release 1.0. Commit
 db0de2b adds the new views.
 
-5.4 Figures
+6.4 Figures
 -----------
 
 The targets of the requirements are listed below against the figures of
@@ -564,7 +680,7 @@ Idle power                      at most 15% of sustained            10.74%
 DRC, LVS, antennas              clean                               clean
 ==============================  ==================================  ==================================
 
-5.5 Listed weaknesses
+6.5 Listed weaknesses
 ---------------------
 
 The weaknesses below are known and listed.
@@ -596,12 +712,12 @@ The weaknesses below are known and listed.
 The density rules of the kit's DRC were not checked on the block,
 because the flow inserts no metal fill and fill is left to the chip.
 
-5.6 Open items
+6.6 Open items
 --------------
 
 Nothing is open at sign-off or in the project's own checks.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 was commit 773ef78, with the build of commit 6d142fe. Its

@@ -346,6 +346,24 @@ stage does not give.
      - 0
      - 0
      - 1,903,114
+   * - pin diodes, first build (record "Release 1.5 build and run")
+     - 2bc44ad without its ECO change, 5_1 onward
+     - GDS; strict antenna check on the GDS, no item
+     - -0.007
+     - -0.007
+     - 0.045
+     - 0
+     - 0
+     - \-
+   * - release 1.5, release run (record "Release 1.5 build and run")
+     - 2bc44ad (5_3 onward) on the a47557f build, read at a90db92
+     - GDS and views, whole sign-off run with --release, SIGNOFF PASS
+     - +0.119
+     - 0.000
+     - 0.045
+     - 0
+     - 0
+     - 1,916,551
 
 The records of the runs that decided something are listed below, with
 the record of the project's own checks failing on bad inputs.
@@ -368,12 +386,13 @@ Clock-network power and latency          clock_power.rst
 Release 1.2 build and run                release_1_2.rst
 Release 1.3 build and run                release_1_3.rst
 Release 1.4 build and run                release_1_4.rst
+Release 1.5 build and run                release_1_5.rst
 =======================================  ==================
 
 runs/signoff.csv is written by ``signoff run signoff/ofdm_evm.toml
 --record`` and holds the figures that sign-off's record check compares
 against. The current one is from the record run on the release 1.3 build
 at commit 2b0e36a (record "Release 1.3 build and run"), and the release
-1.4 run passed its record check against it; the one before
+1.4 and 1.5 runs passed their record checks against it; the one before
 came from the record run on the release 1.2 build. The runs of commits 4e2bb6a and 4973776 were
 made in build/flow_v3 and build/flow_v4.

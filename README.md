@@ -7,70 +7,71 @@ and accumulates error power per subcarrier and per symbol together with
 constellation histograms. It is hardened as one flat macro in IHP SG13G2
 at 120 MHz with eight SRAMs.
 
-![Routed layout of release 1.4 (build of commit 78e5212)](runs/layout.png)
+![Routed layout of release 1.5 (build of commit 98b3eb9)](runs/layout.png)
 
-**Release 1.4 is commit cad32f9 (tag v1.4).** Its build was made by
-`make views` at commit 78e5212 from an empty build folder, and its
-views are committed at 6b2e6d6. `signoff run signoff/ofdm_evm.toml
---release` at commit 6b2e6d6 ended SIGNOFF PASS, with 31 checks passed
-and none open, and the project's own checks passed on the same build
-(run record "Release 1.4 build and run"). A clean clone of commit
-cad32f9 then ran `make signoff NUM_CORES=12` from an empty build folder:
-its sign-off run ended SIGNOFF PASS (31 passed, lock included) and every
-own check passed, so the design is signed off. Its final database is
-byte for byte the release build's. Release 1.4 takes the core reset's clear arcs off m_axis_tdata: the record
-FIFO's entries have no reset and its read pointer is cleared
-synchronously (commit 78e5212), which mends release 1.3's one own-check
-miss. Release 1.3 is commit 27eba4d (tag v1.3). The document "ofdm_evm
-release notes" lists what each release holds, its sign-off, its listed
-weaknesses and what is open.
+**Release 1.5 is tag v1.5**, the commit that records it, with the views of commit a90db92. It gives each SRAM input,
+and each cell input that an SRAM output drives, an antenna diode of its
+own beside the pin. Release 1.4's GDS broke the kit's antenna rule at
+two SRAM inputs once the macros' own wire and gates are counted, which
+the sign-off command's check_antennas does not do; `make antenna-gds`
+now measures that on the whole GDS, and `make signoff` runs it (run
+record "Release 1.5 build and run", section 1). The release build lies
+in the project's build folder, with its stages up to the clock tree
+from a clean build of commit a47557f, whose inputs to them are
+unchanged, and its views are committed at a90db92. `signoff run
+signoff/ofdm_evm.toml --release` at commit a90db92 ended SIGNOFF PASS,
+with 31 checks passed and none open, and the antenna rules on the GDS
+passed with no item. A clean clone of commit a90db92 then ran `make signoff NUM_CORES=12` from an empty build folder: its sign-off run ended SIGNOFF PASS (31 passed, lock included), its databases equal the release build's, and every own check passed but the antenna check on the GDS, which failed since KLayout could not write a report at a relative path. With that path made absolute (commit 5fa6fdd), `make antenna-gds` in the same clone passed (31 rules, no item). No single `make signoff` has yet passed as a whole at 5fa6fdd. Release 1.4 is commit cad32f9 (tag
+v1.4). The document "ofdm_evm release notes" lists what each release
+holds, its sign-off, its listed weaknesses and what is open.
 
 ## 1 Targets and results
 
 The table below gives each target of the requirements against the figure
-of the release run, which read the build of commit 78e5212 at commit
-6b2e6d6. The own checks ran on the same build (run record "Release 1.4
-build and run", section 4).
+of the release run, which read the release build at commit a90db92.
+The own checks are those of the clean clone's `make signoff` at the same
+commit, whose databases equal the release build's (run record "Release
+1.5 build and run", sections 3 to 6).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow corner | 120 MHz (8.333 ns) | +0.126 ns (est_odd A_DOUT[13] into u_coefficient_pass/estimate_odd[13]), typical +2.213, fast +3.016 | release run, 6b2e6d6 |
-| Hold, every corner and mode | no negative slack | +0.050 ns (fast, func, u_lane1/phasor_c_copy[0] into the scan input of u_record/power1[4]), +0.106 (typical), +0.203 (slow); shift mode +0.050 (fast) | release run, 6b2e6d6 |
-| Host clock | 60 MHz (16.666 ns) | met, within the setup figures above | release run, 6b2e6d6 |
-| Scan shift | 25 MHz, eight chains | setup +17.74 ns and hold +0.050 ns in shift mode, with the 100 ps clk/aclk allowance and both resets held; 8 chains of 537 to 538 flops with a pattern through each (tests/scan_shift.sh) | release run, 6b2e6d6; `make scan-shift` on the release build |
-| Reset clear arcs (design review R2-2) | no negative slack to the other domain and the ports | other domain +1.350 ns (clk to aclk) and +1.990 ns (aclk to clk), functional outputs +1.667 ns, all at slow; no clear-arc path reaches m_axis_tdata, whose output budget sign-off meets at +1.285 ns (slow) | `make flow-timing` on the release build; release run, 6b2e6d6 |
-| Flow timing against sign-off | within about 25 ps | setup and hold equal to sign-off's to the rounding in all six mode and corner pairs | `make flow-timing` on the release build |
-| Throughput | 240 Mbins/s | 240.01 Mbins/s (goal passed) | release run, 6b2e6d6 |
-| Coefficient pass | TREADY low at most 1,100 cycles | 1,050 cycles, checked exactly by the bench | release run, 6b2e6d6 |
-| Tracker | phasor before the first data bin | met, the first data beat taken at once after a 40-cycle gap | release run, 6b2e6d6 (bench) |
-| Cells | about 31,000 | 54,937 synthesized and 51,683 logic cells (two lanes, specification section 4.6), within the 1.5x size limit | release run, 6b2e6d6 |
-| Outline | 1.5:1, 54% at floorplan, die at most 3,408,200 um2 | core 2,233.92 x 1,489.32 um, die 2,254.08 x 1,512.00 um (3,408,169 um2, goal passed), 57.2% utilization at the end | release run, 6b2e6d6 |
-| Routing | Metal1 to Metal5, no overflow | 0 overflow, 0 router violations, 2,623,639 um of wire with none above Metal5 | release run, 6b2e6d6 |
-| Electrical limits | Liberty's and the kit's | no miss; worst slew 0.532 of 0.595 ns (coef_even A_DIN[13]), load 57.44 of 64 fF (hist_l1_c0 A_DOUT[10]), fanout 6 of 8 | release run, 6b2e6d6 |
-| Clock tree | fanout 8, slew at most 150 ps, port registers near the mean | clock slew 81.4 ps, port skew 0.174 ns (clk, slow), clk latency 1.743 ns (slow), every tree net at fanout 8 or less | release run, 6b2e6d6 |
-| SRAM input hold (DR-8) | met | met at every corner (every hold path at least +0.050 ns at fast) | release run, 6b2e6d6 |
-| Static IR drop | 3% per rail | 0.079% (VDD 0.85 mV, VSS 0.95 mV), fed at the 580 VDD and 600 VSS points of the chip's TopMetal2 straps | release run, 6b2e6d6 |
-| Power, workload | no limit | 64.03 mW (25.20 mW in the SRAMs, 8.94 mW clock) | release run, 6b2e6d6 |
-| Idle power | at most 15% of sustained | 8.98% (standard cells 3.48 of 38.76 mW, typical corner, extracted wires; the clock tree is 1.92 mW of the idle figure) | `make idle-power` on the release build |
-| DRC, LVS, antennas | clean | drc passed (main rules, density not checked), lvs passed, antenna passed; the kit's extra rules passed on the same GDS (862 rules, no marker) | release run, 6b2e6d6; extra-rules run at cad32f9 |
-| Equivalence, structure, crossings, rtl | pass | all pass on the final netlist | release run, 6b2e6d6 |
-| Coverage | 90% lines and branches | 98.4% lines, 98.2% branches | release run, 6b2e6d6 |
-| Mutants | 85% and 70% | 93.3% and 100%, with two survivors, mutants 11 and 27 (section 2.3) | release run, 6b2e6d6 |
-| Gate-level simulation | pass | 24 of 24 items | release run, 6b2e6d6 |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | built by `make views`; rebuilt check passed against views/; LEF against GDS passed; Liberty against the flat block passed, every port within 20 ps (worst 8.2 ps, s_axis_tlast at slow) | release run, 6b2e6d6; `make check-views` on the release build |
+| Core clock, setup at slow corner | 120 MHz (8.333 ns) | +0.119 ns (coef_odd A_DOUT[16] into u_lane1/word[16]), typical +2.234, fast +3.017 | release run, a90db92 |
+| Hold, every corner and mode | no negative slack | +0.045 ns (fast, func, u_estimate_rmw1/l10_first into est_odd B_DIN[14]), +0.103 (typical), +0.201 (slow); shift mode +0.055 (fast) | release run, a90db92 |
+| Host clock | 60 MHz (16.666 ns) | met, within the setup figures above | release run, a90db92 |
+| Scan shift | 25 MHz, eight chains | setup +17.75 ns and hold +0.055 ns in shift mode, with the 100 ps clk/aclk allowance and both resets held; 8 chains of 537 to 538 flops with a pattern through each (tests/scan_shift.sh) | release run, a90db92; `make signoff`, clean clone of a90db92 |
+| Reset clear arcs (design review R2-2) | no negative slack to the other domain and the ports | other domain +1.302 ns (clk to aclk) and +1.914 ns (aclk to clk), functional outputs +1.589 ns, all at slow; no clear-arc path reaches m_axis_tdata, whose output budget sign-off meets at +1.291 ns (slow) | `make signoff`, clean clone of a90db92; release run, a90db92 |
+| Flow timing against sign-off | within about 25 ps | setup and hold equal to sign-off's to the rounding in all six mode and corner pairs | `make signoff`, clean clone of a90db92 |
+| Throughput | 240 Mbins/s | 240.01 Mbins/s (goal passed) | release run, a90db92 |
+| Coefficient pass | TREADY low at most 1,100 cycles | 1,050 cycles, checked exactly by the bench | release run, a90db92 |
+| Tracker | phasor before the first data bin | met, the first data beat taken at once after a 40-cycle gap | release run, a90db92 (bench) |
+| Cells | about 31,000 | 54,937 synthesized and 51,683 logic cells (two lanes, specification section 4.6), within the 1.5x size limit | release run, a90db92 |
+| Outline | 1.5:1, 54% at floorplan, die at most 3,408,200 um2 | core 2,233.92 x 1,489.32 um, die 2,254.08 x 1,512.00 um (3,408,169 um2, goal passed), 57.6% utilization at the end | release run, a90db92 |
+| Routing | Metal1 to Metal5, no overflow | 0 overflow, 0 router violations, 2,629,594 um of wire with none above Metal5 | release run, a90db92 |
+| Electrical limits | Liberty's and the kit's | no miss; worst slew 0.488 of 0.595 ns (coef_even A_DIN[15]), load 54.78 of 64 fF (coef_odd A_DOUT[7]), fanout 8 of 8 (clkbuf_0_aclk_regs) | release run, a90db92 |
+| Clock tree | fanout 8, slew at most 150 ps, port registers near the mean | clock slew 81.2 ps, port skew 0.219 ns (clk, slow), clk latency 1.715 ns (slow), every tree net at fanout 8 or less | release run, a90db92 |
+| SRAM input hold (DR-8) | met | met at every corner (every hold path at least +0.045 ns at fast) | release run, a90db92 |
+| Static IR drop | 3% per rail | 0.077% (VDD 0.88 mV, VSS 0.93 mV), fed at the 580 VDD and 600 VSS points of the chip's TopMetal2 straps | release run, a90db92 |
+| Power, workload | no limit | 64.05 mW (25.20 mW in the SRAMs, 8.94 mW clock) | release run, a90db92 |
+| Idle power | at most 15% of sustained | 8.96% (standard cells 3.47 of 38.78 mW, typical corner, extracted wires; the clock tree is 1.92 mW of the idle figure) | `make signoff`, clean clone of a90db92 |
+| DRC, LVS, antennas | clean | drc passed (main rules, density not checked), lvs passed, antenna passed; the kit's antenna rules on the whole GDS, SRAM layout included, in strict form: 31 rules, no item; the kit's extra rules passed on the same GDS (862 rules, no marker) | release run, a90db92; `make antenna-gds` on the release GDS; extra-rules run at a90db92 |
+| Equivalence, structure, crossings, rtl | pass | all pass on the final netlist | release run, a90db92 |
+| Coverage | 90% lines and branches | 98.4% lines, 98.2% branches | release run, a90db92 |
+| Mutants | 85% and 70% | 93.3% and 100%, with two survivors, mutants 11 and 27 (section 2.3) | release run, a90db92 |
+| Gate-level simulation | pass | 24 of 24 items | release run, a90db92 |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | built by `make views`; rebuilt check passed against views/; LEF against GDS passed; Liberty against the flat block passed, every port within 20 ps | release run, a90db92; `make signoff`, clean clone of a90db92 |
 
 The clock-power targets of release 1.2 stay met. They were measured as
 in release 1.2 (idle-power script and clock arrival report, typical and
 slow corners):
 
-| Figure | Release 1.3 | Release 1.4 | Target | Met |
+| Figure | Release 1.4 | Release 1.5 | Target | Met |
 |---|---|---|---|---|
-| Clock network, sustained (tree and gates, typical) | 9.44 mW | 9.08 mW | at most 12.2 mW | yes |
-| Standard cells, idle | 3.50 mW | 3.48 mW | at most 3.85 mW | yes |
-| Idle ratio | 8.93% | 8.98% | at most 15% | yes |
-| clk insertion delay at slow, mean | 1.710 ns | 1.743 ns | at most 1.8 ns | yes |
-| clk insertion delay at slow, spread | 0.410 ns (1.535 to 1.945) | 0.303 ns (1.618 to 1.921) | at most 0.5 ns | yes |
-| Hold buffers, repair messages (tree + global route + ECO + hold round) | 674 + 20 + 33 + 0 | 588 + 21 + 22 + 1 | reported | hold cells in the final database: 727 and 649 |
+| Clock network, sustained (tree and gates, typical) | 9.08 mW | 9.09 mW | at most 12.2 mW | yes |
+| Standard cells, idle | 3.48 mW | 3.47 mW | at most 3.85 mW | yes |
+| Idle ratio | 8.98% | 8.96% | at most 15% | yes |
+| clk insertion delay at slow, mean | 1.743 ns | 1.715 ns | at most 1.8 ns | yes |
+| clk insertion delay at slow, spread | 0.303 ns (1.618 to 1.921) | 0.338 ns (1.597 to 1.935) | at most 0.5 ns | yes |
+| Hold buffers, repair messages (tree + global route + ECO + hold round) | 588 + 21 + 22 + 1 | 588 + 25 + 0 + 1 | reported | hold cells in the final database: 649 and 655 |
 
 ## 2 Status
 
@@ -89,6 +90,13 @@ leaves its entries without reset (commit 78e5212), so that no clear arc
 reaches m_axis_tdata, and the bench's core_reset run checks the records
 after core resets with the FIFO part read and holding records (commit
 d3608a8; run record "Release 1.4 build and run", section 1).
+Release 1.5 gives each SRAM input, and each cell input that an SRAM
+output drives, an antenna diode beside the pin (commit 2bc44ad), and
+the own check `make antenna-gds` runs the kit's antenna deck on the
+whole GDS in strict form (commit 98b3eb9). On release 1.4's layout that
+check fails with two nets (worst 228.6 against 200), and on release
+1.5's it passes (run record "Release 1.5 build and run", sections 1 and
+4).
 
 Every check of the sign-off command passed on the release build, with
 nothing pending there, and every own check passed on it. The flow
@@ -103,7 +111,10 @@ their leaf buffer or on an inner level, each signal port keeps its
 buffer within 100 um of its pin, the ECO buffers any SRAM output loaded
 above 90% of its limit and any slow register clock pin, and a second
 hold round after the ECO repairs again against the routed wires wherever
-hold is below the ECO's 0.04 ns margin.
+hold is below the ECO's 0.04 ns margin. Each SRAM input and each cell
+input that an SRAM output drives keeps an antenna diode of its own
+beside it through every repair, and the ECO repairs setup again where
+its clock-pin buffers leave it below its margin.
 
 ### 2.2 Open
 
@@ -120,10 +131,10 @@ reads every judged group met in both modes at every corner.
   nothing changes at the ports. No test was found that tells either apart
   at the ports, and both stay listed.
 - Clear-arc paths into the synchronizer's own clock domain are reported,
-  not judged: at slow the worst reads -5.43 ns. Their registers are
-  cleared by the same edge, and the memories hold no defined contents
-  across a core reset (interface datasheet, section 3.7). The check
-  proves the split for every clear pin.
+  not judged: at slow the worst reads -5.49 ns (release 1.4: -5.43).
+  Their registers are cleared by the same edge, and the memories hold no
+  defined contents across a core reset (interface datasheet, section
+  3.7). The check proves the split for every clear pin.
 - The burst's modulation, class 1 range, window and STEP are taken one
   clk cycle after its first beat, so a host write that lands in exactly
   that cycle counts for the current burst.
@@ -158,7 +169,20 @@ reads every judged group met in both modes at every corner.
   must span a clk edge (integration datasheet, section 4.1). No scan
   test depends on it, and none checks it.
 - flow/eco_hold.tcl repeats eco.tcl's steps that legalize the new cells,
-  reroute the touched nets and add diodes (about 30 lines).
+  let the pin diodes follow their pins, reroute the touched nets and add
+  diodes (about 40 lines).
+- The strict antenna check is the project's own script, not part of the
+  sign-off command, whose antenna check judges each SRAM pin by its LEF
+  values. The deck reports only ratios at or above a rule's limit, so
+  how far the worst net lies below 200 is not measured. It takes 13 to
+  19 minutes on three threads.
+- The diode on an SRAM clock pin loads its clock gate (sg13g2_slgcp_1,
+  the kit's only size): on coef_odd A_CLK it raised the net from 17.9 to
+  25.8 fF and the edge at slow to 0.232 ns, so the ECO buffers that pin.
+  Setup at slow is +0.119 ns, against +0.126 ns in release 1.4.
+- At the four inner SRAMs the diodes stand in the macro's halo, which
+  gives up the band of rows they take; later legalization may put a
+  repair cell between them.
 - The release build ran by `make views` in the project's build folder
   (empty at the start), and the release run and own checks by their own
   commands, not as one `make signoff`. The clean clone's `make signoff`
@@ -167,9 +191,9 @@ reads every judged group met in both modes at every corner.
 - The everyday sign-off configuration leaves out the kit's extra DRC
   rules (signoff/ofdm_evm.toml, [decks]), so the release run does not
   include them. signoff/ofdm_evm_extra_drc.toml runs them on their own:
-  on the release 1.4 GDS they passed (862 rules, no marker, 1,539 s with
-  three threads, run record "Release 1.4 build and run", section 6). They
-  were not run on release 1.3's GDS.
+  on the release 1.5 GDS they passed (862 rules, no marker, 1,803 s with
+  three threads, run record "Release 1.5 build and run", section 7), as
+  on release 1.4's.
 - The Liberty models carry no derates (write_timing_model ignores them),
   and the shortest-path arc of each clocked output is marked in a way
   that OpenSTA reads. Other timers were not tried.
@@ -196,23 +220,25 @@ The other targets are listed below.
 | `make clock-tree-report` | the clock trees of the final database: cells by role, levels with their routed wire, gated branches, delay buffers and the hold cells between the clocks |
 | `make views` | LEF with antenna areas, slow, fast and typical Liberty, netlist, max and min RC SPEF and both mode SDCs under build/flow/views |
 | `make check-views` | the LEF against the GDS, and the Liberty models against the flat block in a small harness |
-| `make signoff` | the whole level from the checkout to GDS, then the sign-off command and the project's own checks |
+| `make antenna-gds` | the kit's antenna rules on the whole GDS, SRAM layout included, with a diode or driver counted only from the layer that joins it (tests/antenna_gds.sh, 13 to 19 minutes on three threads) |
+| `make layout-image`, `layout-image-diodes` | the README's picture of the block, and runs/layout_pin_diodes.png, the antenna diodes along hist_l1_c0's pin edge, from the final database |
+| `make signoff` | the whole level from the checkout to GDS, then the sign-off command and the project's own checks, the antenna rules on the GDS included |
 | `make cases` | the test cases, regenerated from the reference model |
 
 The hand-off views are listed below with their sizes from the release
-1.4 build (commit 78e5212, views committed at 6b2e6d6). The
-small text views are also committed under views/, and sign-off's rebuilt
-check compares them with the ones just built.
+1.5 build (views committed at a90db92). The small text views are also
+committed under views/, and sign-off's rebuilt check compares them with
+the ones just built.
 
 | View | File | Size (bytes) | Committed |
 |---|---|---|---|
-| layout | build/flow/6_final.gds | 72,143,576 | no |
-| netlist | build/flow/views/ofdm_evm.v | 14,606,490 | no |
-| parasitics, maximum RC | build/flow/views/ofdm_evm_max_rc.spef | 57,930,086 | no |
-| parasitics, minimum RC | build/flow/views/ofdm_evm_min_rc.spef | 57,958,992 | no |
+| layout | build/flow/6_final.gds | 73,152,582 | no |
+| netlist | build/flow/views/ofdm_evm.v | 14,897,337 | no |
+| parasitics, maximum RC | build/flow/views/ofdm_evm_max_rc.spef | 58,654,292 | no |
+| parasitics, minimum RC | build/flow/views/ofdm_evm_min_rc.spef | 58,684,225 | no |
 | abstract | views/ofdm_evm.lef | 68,000 | yes |
-| timing, slow, fast and typical | views/ofdm_evm_{slow,fast,typ}.lib | 269,129 to 269,149 each | yes |
-| constraints, func and shift | views/ofdm_evm_{func,shift}.sdc | 115,346 and 115,697 | yes |
+| timing, slow, fast and typical | views/ofdm_evm_{slow,fast,typ}.lib | 269,130 to 269,152 each | yes |
+| constraints, func and shift | views/ofdm_evm_{func,shift}.sdc | 119,962 and 120,313 | yes |
 
 build/ should be a link to a folder outside the checkout. Every stage
 reruns when the content of its inputs changes.
@@ -241,4 +267,4 @@ The documents are listed below by title.
 | ofdm_evm design review | doc/design_review.rst | review findings and the test or run that covers each |
 | ofdm_evm integration datasheet | doc/integration.rst | what chip integration must do and may assume |
 | ofdm_evm flow runs | runs/runs.rst | table of the flow's runs, with a record of each run that decided something |
-| ofdm_evm release notes | doc/release_notes.rst | what releases 1.4, 1.3, 1.2, 1.1 and 1.0 hold, their sign-off, listed weaknesses and open items |
+| ofdm_evm release notes | doc/release_notes.rst | what releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 hold, their sign-off, listed weaknesses and open items |
