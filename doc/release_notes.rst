@@ -303,7 +303,7 @@ release 1.2's RTL.
 * With P = 0, TREADY stays low after a data symbol's TLAST while a host
   memory read waits, for at most 13 cycles, so reads no longer starve
   behind data symbols that come without the gap (interface datasheet,
-  section 3.1). A stream that keeps the gap never sees this.
+  section 3.1).
 * A CLEAR written during a coefficient pass starts at once and runs
   alongside the pass (interface datasheet, section 3.2).
 * SYMBOLS restarts at the burst start instead of at its pass (interface
