@@ -8,7 +8,7 @@ CONFIG  ?= signoff/ofdm_evm.toml
 OUT     ?= build
 
 .PHONY: all ci model-test cases bench xcheck scan-shift idle-power clock-report clock-tree-report flow-timing \
-        antenna-gds signoff layout-image layout-image-diodes check-lef check-liberty check-views
+        antenna-gds antenna-gds-margin antenna-cases signoff layout-image layout-image-diodes check-lef check-liberty check-views
 
 all: ci
 
@@ -85,6 +85,17 @@ ANTENNA_THREADS ?= $(NUM_CORES)
 antenna-gds: $(FLOW_DIR)/6_final.gds
 	bash tests/antenna_gds.sh $< $(DESIGN_NAME) $(OUT)/own_checks/antenna $(ANTENNA_THREADS)
 
+# The same deck with every ratio limit halved, which lists the items down
+# to half their limit and prints how far the worst lies below the real one.
+ANTENNA_MARGIN_SCALE ?= 0.5
+antenna-gds-margin: $(FLOW_DIR)/6_final.gds
+	bash tests/antenna_gds.sh $< $(DESIGN_NAME) $(OUT)/own_checks/antenna_margin $(ANTENNA_THREADS) \
+	  $(ANTENNA_MARGIN_SCALE)
+
+# Both readings on two one-gate layouts, below and above the limit
+antenna-cases:
+	$${PYTHON_EXE:?names the Python with the klayout module} tests/antenna_cases.py $(OUT)/own_checks/antenna_cases
+
 # ------------------------------------------------------------------ sign-off
 # The whole level from the checkout to GDS and views, then the sign-off
 # command and the project's own checks. Every step runs even after a
@@ -98,7 +109,9 @@ signoff: gds views
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) flow-timing || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) antenna-cases || status=1; \
 	$(MAKE) antenna-gds || status=1; \
+	$(MAKE) antenna-gds-margin || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------ continuous integration

@@ -106,6 +106,33 @@ check printed and its exit status.
      - ``ANTENNAGDS FAIL: the report lacks 1 of the deck's 31 rules:
        Ant.g``
      - 1
+   * - Antenna rules and their margin reading (tests/antenna_cases.py,
+       ``make antenna-cases``), run on 23 December with the scripts
+       that followed release 1.5
+     - a 1 um2 gate with about 250 um2 of Metal1 and no diode, drawn by
+       the script, at the real limits and at half of them
+     - ``ANTENNACASES ratio250 scale 1: exit 1, as expected (ANTENNAGDS
+       FAIL: 7 antenna items)`` and ``ANTENNACASES ratio250 scale 0.5:
+       exit 1, as expected (ANTENNAGDS FAIL: items at or above the real
+       limit of Ant.b_Metal1)``, after ``ANTENNAGDS MARGIN worst
+       Ant.b_Metal1 ratio 249.8 of limit 200 (124.9%)``; the gate with
+       150 um2 passed and read 149.8 (74.9%)
+     - 1 in each bad run; the script exits 0 when every run ends as
+       expected
+   * - The same script (tests/antenna_cases.py)
+     - a copy of it that expects the 250 um2 gate to pass at the real
+       limits
+     - ``ANTENNACASES FAIL: 1 of 4 runs``
+     - 1
+   * - Margin reading (tests/antenna_report.py with a scale)
+     - the half-limit report of the 150 um2 gate with each cumulative
+       rule's limit in its description replaced by words
+     - ``ANTENNAGDS FAIL: the description of Ant.b_Metal1 gives no limit``
+     - 1
+   * - Scale of tests/antenna_gds.sh
+     - scale 1.5
+     - ``ANTENNAGDS scale 1.5 is not 1 or a fraction between 0 and 1``
+     - 1
 
 3 Figures on estimated parasitics
 =================================

@@ -3,7 +3,7 @@
 # antenna_gds.sh: the kit's antenna rules on the GDS, macros' own wire and
 # gates included, a driver or diode counting only from the metal that joins it
 # ==============================================================================
-# Usage: tests/antenna_gds.sh GDS TOPCELL OUT THREADS
+# Usage: tests/antenna_gds.sh GDS TOPCELL OUT THREADS [SCALE]
 #
 # check_antennas judges a macro by its LEF values alone. This check runs the
 # kit's KLayout antenna deck on the whole GDS, SRAMs' layout included, in a
@@ -14,12 +14,22 @@
 # joined by that layer and the ones below). The kit's deck is not copied
 # into the repository; each substitution is checked to have been made. The
 # report is read by tests/antenna_report.py, which fails on any item.
+#
+# With SCALE below 1, each ratio limit of the deck (Ant.a to Ant.f) is
+# multiplied by SCALE, so that the report lists every item down to that
+# fraction of its limit, and antenna_report.py prints how far the worst
+# of them lies below the real limit instead of failing on them.
 set -euo pipefail
 
 gds=${1:?GDS}
 top=${2:?top cell}
 out=${3:?output folder}
 threads=${4:?threads}
+scale=${5:-1}
+if ! [[ "$scale" =~ ^(1|0\.[0-9]*[1-9])$ ]]; then
+  echo "ANTENNAGDS scale $scale is not 1 or a fraction between 0 and 1"
+  exit 1
+fi
 
 decks=${PDK_ROOT:?names the root of the process kits}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 kit_deck=$decks/antenna.drc
@@ -41,6 +51,9 @@ sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
     -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
     -e "s|^ *script_dir = .*|script_dir = '$decks'|" \
     "$kit_deck" > "$deck"
+if [ "$scale" != 1 ]; then
+  sed -i -e "s/drc_rules\['Ant_\([a-f]\)'\]\.to_f/(drc_rules['Ant_\1'].to_f * $scale)/" "$deck"
+fi
 
 # Each change made exactly once, and the kit's diode flag gone
 count() { grep -c -F -- "$1" "$deck" || true; }
@@ -57,6 +70,14 @@ expect "area(d) > 0.16 ? 1 : 0" 0
 expect '{ "d" => diode, var =>' 1
 expect "area(d) > 0.16 ? 0 : area(#{var}) / area" 1
 expect "script_dir = '$decks'" 1
+if [ "$scale" != 1 ]; then
+  for rule in a b c d e f; do
+    expect "(drc_rules['Ant_$rule'].to_f * $scale)" 1
+  done
+  expect ".to_f * $scale)" 6
+else
+  expect ".to_f * " 0
+fi
 
 start=$(date +%s)
 klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top" -rd report="$report" \
@@ -67,4 +88,4 @@ klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top" -rd report="$report" \
 }
 echo "ANTENNAGDS deck ran in $(( $(date +%s) - start )) s on $threads threads"
 
-python3 "$(dirname "$0")/antenna_report.py" "$report" "$kit_deck"
+python3 "$(dirname "$0")/antenna_report.py" "$report" "$kit_deck" "$scale"

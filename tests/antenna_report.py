@@ -1,7 +1,7 @@
 # ==============================================================================
 # antenna_report.py: reads the antenna deck's report, and fails on any item
 # ==============================================================================
-# Usage: python3 tests/antenna_report.py REPORT.lyrdb KIT_DECK
+# Usage: python3 tests/antenna_report.py REPORT.lyrdb KIT_DECK [SCALE]
 #
 # Every rule that the deck writes must stand in the report as a category,
 # so that a deck which stopped early, or a report of another deck, fails
@@ -9,6 +9,12 @@
 # deck: each output('NAME' ...), and each cumulative rule for each metal and
 # via that its steps name. Each item is printed with its rule, place and any
 # values the deck gave it.
+#
+# With SCALE below 1 (the deck's ratio limits multiplied by SCALE, see
+# antenna_gds.sh), items are expected: the worst ratio of each rule is
+# printed against the rule's real limit, which is the limit that the
+# category's description gives divided by SCALE, and only a report that
+# can't be read fails.
 
 import re
 import sys
@@ -52,7 +58,7 @@ def read_report(path):
         raise CheckError(f"report {path} can't be read: {error}")
     if root.tag != "report-database":
         raise CheckError(f"report {path} is not a report database ({root.tag})")
-    categories = set()
+    categories = {}
 
     def walk(node, prefix):
         for category in node.findall("category"):
@@ -61,7 +67,7 @@ def read_report(path):
                 raise CheckError("a category without a name")
             name = name.strip("'")
             full = f"{prefix}.{name}" if prefix else name
-            categories.add(full)
+            categories[full] = (category.findtext("description") or "").strip("'")
             sub = category.find("categories")
             if sub is not None:
                 walk(sub, full)
@@ -89,12 +95,23 @@ def place(values):
     return "no place"
 
 
+def applied_limit(category, description):
+    """The ratio limit that the deck applied to a cumulative rule, from its description"""
+    match = re.search(r"= ([0-9]+(?:\.[0-9]+)?)\.?$", description)
+    if not match:
+        raise CheckError(f"the description of {category} gives no limit: {description!r}")
+    return float(match.group(1))
+
+
 def main():
-    if len(sys.argv) != 3:
-        raise CheckError("usage: antenna_report.py REPORT.lyrdb KIT_DECK")
+    if len(sys.argv) not in (3, 4):
+        raise CheckError("usage: antenna_report.py REPORT.lyrdb KIT_DECK [SCALE]")
+    scale = float(sys.argv[3]) if len(sys.argv) == 4 else 1.0
+    if not 0.0 < scale <= 1.0:
+        raise CheckError(f"scale {scale} is not above 0 and at most 1")
     rules = expected_rules(sys.argv[2])
     categories, items = read_report(sys.argv[1])
-    missing = sorted(set(rules) - categories)
+    missing = sorted(set(rules) - set(categories))
     if missing:
         raise CheckError(f"the report lacks {len(missing)} of the deck's {len(rules)} rules: {' '.join(missing)}")
     counts = {}
@@ -119,9 +136,56 @@ def main():
         print(f"ANTENNAGDS rule {category} items {counts.get(category, 0)}{figure}")
     total = sum(counts.values())
     print(f"ANTENNAGDS rules {len(rules)} items {total}")
+    if scale < 1.0:
+        margin(rules, categories, counts, worst, scale)
+        return
     if total:
         raise CheckError(f"{total} antenna items")
     print("ANTENNAGDS PASS")
+
+
+# Rules whose limit is a ratio that SCALE multiplies but whose items carry no
+# value; their items are counted and not judged here, as the run at the real
+# limits judges them. Every other rule without a value keeps its limit.
+SCALED_WITHOUT_VALUE = ("Ant.a", "Ant.c")
+
+
+def margin(rules, categories, counts, worst, scale):
+    """Prints how far each rule's worst item lies below its real limit"""
+    highest = None
+    broken = []
+    for category in sorted(rules):
+        judged = rules[category]
+        if judged is None:
+            found = counts.get(category, 0)
+            if category in SCALED_WITHOUT_VALUE:
+                print(f"ANTENNAGDS margin {category} items {found} above {100 * scale:g}% "
+                      f"of its limit (no ratio given)")
+            else:
+                print(f"ANTENNAGDS margin {category} items {found} (limit not scaled)")
+                if found:
+                    broken.append(category)
+            continue
+        limit = applied_limit(category, categories[category]) / scale
+        if category in worst:
+            share = worst[category] / limit
+            print(f"ANTENNAGDS margin {category} worst ratio {worst[category]:.1f} "
+                  f"of limit {limit:g} ({100 * share:.1f}%)")
+            if share >= 1.0:
+                broken.append(category)
+            if highest is None or share > highest[0]:
+                highest = (share, category, worst[category], limit)
+        else:
+            print(f"ANTENNAGDS margin {category} every ratio below {scale * limit:g} "
+                  f"of limit {limit:g}")
+    if highest is None:
+        print(f"ANTENNAGDS MARGIN every cumulative ratio below {100 * scale:g}% of its limit")
+    else:
+        share, category, value, limit = highest
+        print(f"ANTENNAGDS MARGIN worst {category} ratio {value:.1f} of limit {limit:g} "
+              f"({100 * share:.1f}%)")
+    if broken:
+        raise CheckError(f"items at or above the real limit of {' '.join(broken)}")
 
 
 if __name__ == "__main__":
