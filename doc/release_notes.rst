@@ -75,7 +75,21 @@ Its record check passed against the record of release 1.3, which was
 not renewed. The kit's antenna rules on the whole GDS, in strict form
 (``make antenna-gds``), ran on the release GDS and gave no item.
 
-A clean clone of commit a90db92 then ran ``make signoff NUM_CORES=12`` from an empty build folder: its sign-off run ended SIGNOFF PASS (31 passed, lock included), its databases equal the release build's, and every own check passed but the antenna check on the GDS, which failed since KLayout could not write a report at a relative path. With that path made absolute (commit 5fa6fdd), ``make antenna-gds`` in the same clone passed (31 rules, no item). No single ``make signoff`` has yet passed as a whole at 5fa6fdd.
+A clean clone of commit a90db92 then ran ``make signoff NUM_CORES=12``
+from an empty build folder: its sign-off run ended SIGNOFF PASS (31
+passed, lock included), its databases equal the release build's, and
+every own check passed but the antenna check on the GDS, which failed
+since KLayout could not write a report at a relative path (made absolute
+in commit 5fa6fdd). A clean clone of commit dd11960, whose design, flow
+and views are the release's, then rebuilt every stage with ``make
+signoff NUM_CORES=12``, which passed as a whole: SIGNOFF PASS (30
+passed; the lock had nothing to compare there), the release's figures,
+the committed views rebuilt equal, and every own check passed. At
+commit 1052b7b, which adds the antenna margin reading and its test
+cases, ``make signoff`` in the same clone passed as a whole again. CI
+passed on a clean clone of dd11960. The run record "Release 1.5 build
+and run", sections 7 to 9, gives these runs, the antenna margin and the
+density rules.
 
 2.4 Figures
 -----------
@@ -116,9 +130,9 @@ and the final database holds 655 hold cells (release 1.4: 649).
 ---------------------
 
 * The strict antenna check is the project's own script; the sign-off
-  command's antenna check judges each SRAM pin by its LEF values. The
-  deck reports only ratios at or above a rule's limit, so the margin of
-  the worst net below 200 is not measured.
+  command's antenna check judges each SRAM pin by its LEF values. Read
+  at half its limits, the deck puts the worst gate at 198.0 against 200,
+  on a Metal4 wire in the logic area, and 27 gates at 180 or more.
 * The diode on coef_odd's clock pin slows the edge of its clock gate,
   the kit's only size, so the ECO buffers that pin and the memory's read
   path loses about 0.1 ns of clock; setup at slow is +0.119 ns.
@@ -133,8 +147,11 @@ and the final database holds 655 hold cells (release 1.4: 649).
   their own on the release 1.5 GDS (signoff/ofdm_evm_extra_drc.toml)
   and passed, with 862 rules and no marker.
 
-The density rules of the kit's DRC were not checked on the block,
-because the flow inserts no metal fill and fill is left to the chip.
+The block has no metal fill, and fill is left to the chip. The kit's
+density rules, run on their own on the GDS of the clean build of commit
+dd11960, fail on Metal2 to Metal5 (10.4 to 20.3% against 35%) and on
+TopMetal1 and TopMetal2 (5.8% and 0% against 25%); Activ, GatPoly and
+Metal1 pass.
 
 2.6 Open items
 --------------

@@ -198,8 +198,9 @@ views, from 08:42 UTC, and passed:
    ANTENNAGDS rules 31 items 0
    ANTENNAGDS PASS
 
-The deck reports only items at or above a rule's limit, so the margin
-of the worst net below 200 is not measured.
+The deck reports only items at or above a rule's limit. The margin of
+the worst net below 200 was measured later on a clean build of the same
+design (section 8).
 
 5 Clean build and own checks
 ============================
@@ -229,8 +230,123 @@ build/signoff_extra_drc`` on the release GDS ran from 09:23:02 to
 09:53:08 UTC and passed: 862 KLayout rules, no marker, density not
 checked, the SRAMs black boxes.
 
-7 Not run
-=========
+7 Clean make signoff at the final commits
+==========================================
 
-The density rules were not run, since the flow inserts no fill. CI was
-not run on the commits of this release before they landed.
+A clean clone of commit dd11960 (release 1.5's design, flow and views;
+later commits change documents and own checks only), with build/ a link
+to an empty folder under /var/cache, ran ``make signoff NUM_CORES=12``
+from 17:42 to 19:51 UTC on 23 December, alongside CI for its first ten
+minutes, and exited 0. It rebuilt every stage from synthesis. Its
+sign-off run ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofdm_evm: 30 passed; not applicable: lock, frozen, levels, faults
+
+The lock check had nothing to compare in that folder. The rebuilt check
+found the built LEF, Liberty models and SDCs equal to the committed
+views, and the figures equal the release run's: setup +0.119 ns at slow,
+hold +0.045 ns at fast, 64.051 mW, 2.6296e6 um of wire, 54,937
+synthesized cells; the GDS has the release's size,
+73,152,582 bytes. Every own check passed:
+
+.. code-block:: text
+
+   XCHECK PASS: 1 cycles with a record, none unknown
+   SCAN SHIFT PASS
+   idle to sustained standard-cell power: 8.96% (limit 15%)
+   CLOCK clk  slow registers   4127  insertion min 1.597 mean 1.715 max 1.935  spread 0.338
+   PASS every port-path register within 0.5 ns of its clock's mean
+   FLOWTIMING func slow setup 0.119 0.000 hold 0.201 0.000
+   FLOWTIMING func fast setup 3.017 0.000 hold 0.045 0.000
+   FLOWTIMING shift fast setup 18.851 0.000 hold 0.055 0.000
+   CLEARARCS func slow verdict MET (0 of 8 judged figures negative)
+   CHECK LEF PASS: outline and every pin of build/flow/views/ofdm_evm.lef agree with build/flow/6_final.gds
+   CHECK LIBERTY PASS: every port's setup and hold slack within 0.020 ns of the block's, both modes, three corners
+   ANTENNAGDS deck ran in 1062 s on 12 threads
+   ANTENNAGDS rules 31 items 0
+   ANTENNAGDS PASS
+
+CI (``HOME=/tmp/emptyhome bash .ci/run``) passed on another clean clone
+of dd11960 in 581 s.
+
+Commit 1052b7b adds the antenna margin reading and its cases to ``make
+signoff`` and changes no stage input. ``git pull`` to 1052b7b in the
+same clone and ``make signoff NUM_CORES=12`` ran from 20:04 to 21:08 UTC,
+reran no stage, and exited 0: SIGNOFF PASS with 30 passed as before, the
+same own-check lines as above, then
+
+.. code-block:: text
+
+   ANTENNACASES PASS: 4 runs
+   ANTENNAGDS deck ran in 950 s on 12 threads
+   ANTENNAGDS rules 31 items 0
+   ANTENNAGDS PASS
+   ANTENNAGDS deck ran in 886 s on 12 threads
+   ANTENNAGDS MARGIN worst Ant.b_Metal4 ratio 198.0 of limit 200 (99.0%)
+
+The margin run repeats the one of section 8 item for item (2,191).
+
+8 Antenna margin
+================
+
+``tests/antenna_gds.sh`` with the deck's ratio limits halved (scale 0.5,
+the reading of ``make antenna-gds-margin``) ran on the GDS of section 7
+on 3 threads in 1,097 s. It listed 2,191 items between half the limit
+and the limit, on Metal2 and above, none at or above the real limit:
+
+.. code-block:: text
+
+   ANTENNAGDS margin Ant.b_Metal1 every ratio below 100 of limit 200
+   ANTENNAGDS margin Ant.b_Metal2 worst ratio 188.9 of limit 200 (94.4%)
+   ANTENNAGDS margin Ant.b_Metal3 worst ratio 188.9 of limit 200 (94.4%)
+   ANTENNAGDS margin Ant.b_Metal4 worst ratio 198.0 of limit 200 (99.0%)
+   ANTENNAGDS margin Ant.d_Via1 every ratio below 10 of limit 20
+   ANTENNAGDS MARGIN worst Ant.b_Metal4 ratio 198.0 of limit 200 (99.0%)
+
+Every via rule and every Ant.e and Ant.f rule stayed below half its
+limit, and Ant.a and Ant.c had no item above half. Of the 482 gates
+listed on TopMetal2 (the cumulative ratio up to the top), 27 read 180 or
+more. The worst, 198.0, are two gates at (1227.5, 1191.3) in the logic
+area, not at an SRAM, whose Metal4 wire (ratio 196.2) joins them
+before any driver or diode does; the next are 195.1 and 192.7, also
+mostly Metal4. The flow repairs antennas with a 30% ratio margin at global
+route and, after detailed routing, only where check_antennas reads a
+violation, so routed ratios can end just below the limit.
+
+9 Density rules
+===============
+
+``signoff run signoff/ofdm_evm_density.toml --only drc -j 3 --out
+build/signoff_density``, the main rules with the kit's density rules,
+ran on the GDS of section 7 from 18:55 to 19:16 UTC (1,248 s) and failed
+on density alone, as the block has no fill: the main rules passed, and
+the kit's density table read as follows (the SRAMs are black boxes, so
+their own metal is not counted).
+
+==========  =======  ===========
+Layer       Density  Limits
+==========  =======  ===========
+Activ       37.80%   35% to 55%
+GatPoly     23.73%   at least 15%
+Metal1      37.79%   35% to 60%
+Metal2      17.36%   35% to 60%
+Metal3      20.32%   35% to 60%
+Metal4      17.39%   35% to 60%
+Metal5      10.37%   35% to 60%
+TopMetal1    5.76%   25% to 70%
+TopMetal2    0.00%   25% to 70%
+==========  =======  ===========
+
+It failed the global minimum of Metal2 to Metal5 (M2.j to M5.j),
+TopMetal1 (TM1.c) and TopMetal2 (TM2.c), and the 25% minimum in 13 to
+15 windows of 800 x 800 um on each of Metal2 to Metal5 (M2Fil.h to
+M5Fil.h). Activ, GatPoly and Metal1 passed. The chip's fill must bring
+these layers up over the block (integration datasheet, section 7.2).
+
+10 Not run
+==========
+
+CI was not run on the commits of this release before they landed; it
+ran later at dd11960 (section 7).

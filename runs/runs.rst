@@ -364,6 +364,15 @@ stage does not give.
      - 0
      - 0
      - 1,916,551
+   * - release 1.5, clean rebuild (record "Release 1.5 build and run", section 7)
+     - dd11960, every stage from synthesis
+     - GDS and views, ``make signoff``, SIGNOFF PASS and every own check
+     - +0.119
+     - 0.000
+     - 0.045
+     - 0
+     - 0
+     - about 1,916,550 (cells 8.5321e5 in the report)
 
 The records of the runs that decided something are listed below, with
 the record of the project's own checks failing on bad inputs.

@@ -21,7 +21,13 @@ from a clean build of commit a47557f, whose inputs to them are
 unchanged, and its views are committed at a90db92. `signoff run
 signoff/ofdm_evm.toml --release` at commit a90db92 ended SIGNOFF PASS,
 with 31 checks passed and none open, and the antenna rules on the GDS
-passed with no item. A clean clone of commit a90db92 then ran `make signoff NUM_CORES=12` from an empty build folder: its sign-off run ended SIGNOFF PASS (31 passed, lock included), its databases equal the release build's, and every own check passed but the antenna check on the GDS, which failed since KLayout could not write a report at a relative path. With that path made absolute (commit 5fa6fdd), `make antenna-gds` in the same clone passed (31 rules, no item). No single `make signoff` has yet passed as a whole at 5fa6fdd. Release 1.4 is commit cad32f9 (tag
+passed with no item. A clean clone of commit dd11960, whose design, flow and
+views are the release's, rebuilt every stage with `make signoff
+NUM_CORES=12`, which passed as a whole: SIGNOFF PASS, the release's
+figures, the committed views rebuilt equal, and every own check passed.
+At commit 1052b7b, which adds a margin reading of the antenna rules and
+its test cases, `make signoff` in the same clone passed as a whole again
+(run record "Release 1.5 build and run", section 7). Release 1.4 is commit cad32f9 (tag
 v1.4). The document "ofdm_evm release notes" lists what each release
 holds, its sign-off, its listed weaknesses and what is open.
 
@@ -53,7 +59,7 @@ commit, whose databases equal the release build's (run record "Release
 | Static IR drop | 3% per rail | 0.077% (VDD 0.88 mV, VSS 0.93 mV), fed at the 580 VDD and 600 VSS points of the chip's TopMetal2 straps | release run, a90db92 |
 | Power, workload | no limit | 64.05 mW (25.20 mW in the SRAMs, 8.94 mW clock) | release run, a90db92 |
 | Idle power | at most 15% of sustained | 8.96% (standard cells 3.47 of 38.78 mW, typical corner, extracted wires; the clock tree is 1.92 mW of the idle figure) | `make signoff`, clean clone of a90db92 |
-| DRC, LVS, antennas | clean | drc passed (main rules, density not checked), lvs passed, antenna passed; the kit's antenna rules on the whole GDS, SRAM layout included, in strict form: 31 rules, no item; the kit's extra rules passed on the same GDS (862 rules, no marker) | release run, a90db92; `make antenna-gds` on the release GDS; extra-rules run at a90db92 |
+| DRC, LVS, antennas | clean | drc passed (main rules), lvs passed, antenna passed; the kit's antenna rules on the whole GDS, SRAM layout included, in strict form: 31 rules, no item, worst ratio 198.0 of 200; the kit's extra rules passed on the same GDS (862 rules, no marker); the density rules fail, as the block has no fill: Metal2 to Metal5 at 10.4 to 20.3% and TopMetal1 and TopMetal2 at 5.8% and 0%, against minimums of 35% and 25% (section 2.3) | release run, a90db92; `make antenna-gds` on the release GDS; extra-rules run at a90db92; margin and density runs on the clean build of dd11960 |
 | Equivalence, structure, crossings, rtl | pass | all pass on the final netlist | release run, a90db92 |
 | Coverage | 90% lines and branches | 98.4% lines, 98.2% branches | release run, a90db92 |
 | Mutants | 85% and 70% | 93.3% and 100%, with two survivors, mutants 11 and 27 (section 2.3) | release run, a90db92 |
@@ -173,9 +179,22 @@ reads every judged group met in both modes at every corner.
   diodes (about 40 lines).
 - The strict antenna check is the project's own script, not part of the
   sign-off command, whose antenna check judges each SRAM pin by its LEF
-  values. The deck reports only ratios at or above a rule's limit, so
-  how far the worst net lies below 200 is not measured. It takes 13 to
-  19 minutes on three threads.
+  values. Its margin reading (`make antenna-gds-margin`, the deck at half
+  its limits) puts the worst gate at 198.0 against 200 (99.0%), on a
+  Metal4 wire in the logic area, and 27 gates at 180 or more. The flow
+  repairs with a ratio margin at global route, and after detailed
+  routing only where check_antennas reads a violation, so routed ratios
+  can end just under the limit (run record "Release 1.5 build and run",
+  section 8). Each reading takes 13 to 19 minutes on three threads.
+- The block has no metal fill. The kit's density rules, run on their own
+  (signoff/ofdm_evm_density.toml), fail on the global and 800 um window
+  minimums of Metal2 to Metal5 and the global minimums of TopMetal1 and
+  TopMetal2; Activ, GatPoly and Metal1 pass (run record "Release 1.5
+  build and run", section 9). The chip fills the block (integration
+  datasheet, section 7.2).
+- The synthesis stamp holds the checkout's absolute paths (the flow's
+  VERILOG_FILES), so a build folder made from one checkout reruns every
+  stage when make runs from a checkout at another path.
 - The diode on an SRAM clock pin loads its clock gate (sg13g2_slgcp_1,
   the kit's only size): on coef_odd A_CLK it raised the net from 17.9 to
   25.8 fF and the edge at slow to 0.232 ns, so the ECO buffers that pin.
@@ -183,11 +202,12 @@ reads every judged group met in both modes at every corner.
 - At the four inner SRAMs the diodes stand in the macro's halo, which
   gives up the band of rows they take; later legalization may put a
   repair cell between them.
-- The release build ran by `make views` in the project's build folder
-  (empty at the start), and the release run and own checks by their own
-  commands, not as one `make signoff`. The clean clone's `make signoff`
-  at cad32f9 is the one run that covers both; its figures equal those
-  above (run record "Release 1.4 build and run", section 5).
+- The release build was made in the project's build folder, with its
+  stages up to the clock tree from a build of commit a47557f, and the
+  release run and own checks ran by their own commands, not as one `make
+  signoff`. The clean clones' `make signoff` at dd11960 (every stage
+  rebuilt) and 1052b7b cover both; their figures equal those above (run
+  record "Release 1.5 build and run", section 7).
 - The everyday sign-off configuration leaves out the kit's extra DRC
   rules (signoff/ofdm_evm.toml, [decks]), so the release run does not
   include them. signoff/ofdm_evm_extra_drc.toml runs them on their own:
@@ -221,8 +241,10 @@ The other targets are listed below.
 | `make views` | LEF with antenna areas, slow, fast and typical Liberty, netlist, max and min RC SPEF and both mode SDCs under build/flow/views |
 | `make check-views` | the LEF against the GDS, and the Liberty models against the flat block in a small harness |
 | `make antenna-gds` | the kit's antenna rules on the whole GDS, SRAM layout included, with a diode or driver counted only from the layer that joins it (tests/antenna_gds.sh, 13 to 19 minutes on three threads) |
+| `make antenna-gds-margin` | the same deck with its ratio limits halved: each rule's worst ratio against its real limit |
+| `make antenna-cases` | both antenna readings on a drawn gate below the limit and one above it (tests/antenna_cases.py, about 15 s) |
 | `make layout-image`, `layout-image-diodes` | the README's picture of the block, and runs/layout_pin_diodes.png, the antenna diodes along hist_l1_c0's pin edge, from the final database |
-| `make signoff` | the whole level from the checkout to GDS, then the sign-off command and the project's own checks, the antenna rules on the GDS included |
+| `make signoff` | the whole level from the checkout to GDS, then the sign-off command and the project's own checks, the antenna cases, rules and margin on the GDS included |
 | `make cases` | the test cases, regenerated from the reference model |
 
 The hand-off views are listed below with their sizes from the release
