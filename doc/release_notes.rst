@@ -87,7 +87,7 @@ passed; the lock had nothing to compare there), the release's figures,
 the committed views rebuilt equal, and every own check passed. At
 commit 1052b7b, which adds the antenna margin reading and its test
 cases, ``make signoff`` in the same clone passed as a whole again. CI
-passed on a clean clone of dd11960. The run record "Release 1.5 build
+passed on clean clones of dd11960 and 203c2bc. The run record "Release 1.5 build
 and run", sections 7 to 9, gives these runs, the antenna margin and the
 density rules.
 

@@ -348,5 +348,7 @@ these layers up over the block (integration datasheet, section 7.2).
 10 Not run
 ==========
 
-CI was not run on the commits of this release before they landed; it
-ran later at dd11960 (section 7).
+CI was not run on the commits of this release before they landed. It
+passed later on clean clones of dd11960 (581 s, section 7) and of
+203c2bc, the commit that records sections 7 to 9 (``HOME=/tmp/emptyhome
+bash .ci/run``, 507 s).
