@@ -15,8 +15,8 @@ own beside the pin. Release 1.4's GDS broke the kit's antenna rule at
 two SRAM inputs once the macros' own wire and gates are counted, which
 the sign-off command's check_antennas does not do; `make antenna-gds`
 now measures that on the whole GDS, and `make signoff` runs it (run
-record "Release 1.5 build and run", section 1). The release build lies
-in the project's build folder, with its stages up to the clock tree
+record "Release 1.5 build and run", section 1). The release build was
+made in the project's build folder, with its stages up to the clock tree
 from a clean build of commit a47557f, whose inputs to them are
 unchanged, and its views are committed at a90db92. `signoff run
 signoff/ofdm_evm.toml --release` at commit a90db92 ended SIGNOFF PASS,
